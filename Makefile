@@ -7,6 +7,7 @@ include flow/config.mk
 
 BUILD_DIR ?= build
 THREADS ?= 8
+ROUTE_THREADS ?= $(THREADS)
 FLOW_DIR = flow
 SDC_FILE = constraints/func.sdc
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -18,13 +19,16 @@ export CORE_UTILIZATION OUTLINE_ASPECT CORE_MARGIN MACRO_HALO RESIDUAL_CHANNEL S
 export SPINE_POSITION JOINT_POSITION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M5_STRAP_PITCH M5_STRAP_OFFSET MACRO_STRAP_PHASE
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_SUPPLY_LAYER SLVT_LIMIT_PCT
+export SCAN_CHAINS CLOCK_MIN_LAYER CLOCK_WIRE_LAYER SRAM_CLOCK_LEAD_PS SRAM_CLOCK_REACH_UM
+export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_LOWEST ROUTE_ITERATIONS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
 OPENROAD_COMMON = flow/platform.tcl flow/checks.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan place check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan early ci signoff clean FORCE \
+  scan-flush xcheck-final trellis-loop targets
 all: place
 
 # inputs and settings of each stage
@@ -40,8 +44,25 @@ inputs.power_grid = $(BUILD_DIR)/tapcell.odb flow/power_grid.tcl $(OPENROAD_COMM
 settings.power_grid = $(VT_LIST) $(TOP_SUPPLY_LAYER) $(M5_STRAP_PITCH) $(M5_STRAP_OFFSET)
 inputs.global_place = $(BUILD_DIR)/power_grid.odb flow/global_place.tcl $(OPENROAD_COMMON)
 settings.global_place = $(VT_LIST) $(DONT_USE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-inputs.detail_place = $(BUILD_DIR)/global_place.odb flow/detail_place.tcl $(OPENROAD_COMMON)
+inputs.scan = $(BUILD_DIR)/global_place.odb flow/scan.tcl $(OPENROAD_COMMON)
+settings.scan = $(VT_LIST) $(SCAN_CHAINS)
+inputs.detail_place = $(BUILD_DIR)/scan.odb flow/detail_place.tcl $(OPENROAD_COMMON)
 settings.detail_place = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+inputs.clock_tree = $(BUILD_DIR)/place.odb flow/clock_tree.tcl $(OPENROAD_COMMON)
+settings.clock_tree = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
+  $(CLOCK_WIRE_LAYER) $(SRAM_CLOCK_LEAD_PS) $(SRAM_CLOCK_REACH_UM)
+inputs.timing_repair = $(BUILD_DIR)/clock_tree.odb flow/timing_repair.tcl flow/reports.tcl $(OPENROAD_COMMON)
+settings.timing_repair = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
+  $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+inputs.global_route = $(BUILD_DIR)/timing_repair.odb flow/global_route.tcl flow/reports.tcl $(OPENROAD_COMMON)
+settings.global_route = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
+  $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(SETUP_MARGIN) $(HOLD_MARGIN)
+inputs.detail_route = $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON)
+settings.detail_route = $(VT_LIST) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ITERATIONS)
+inputs.final = $(BUILD_DIR)/detail_route.odb flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
+settings.final = $(VT_LIST)
+inputs.gds = $(BUILD_DIR)/final.def
+settings.gds = $(GDS_FILES) $(GDS_LEF_FILES)
 
 # A stage reruns when the content of its inputs or its settings change, never on dates alone:
 # its stamp is rewritten only when the hash differs.
@@ -54,7 +75,14 @@ $(STAMPS)/floorplan.hash: $(BUILD_DIR)/synth.v
 $(STAMPS)/tapcell.hash: $(BUILD_DIR)/floorplan.odb
 $(STAMPS)/power_grid.hash: $(BUILD_DIR)/tapcell.odb
 $(STAMPS)/global_place.hash: $(BUILD_DIR)/power_grid.odb
-$(STAMPS)/detail_place.hash: $(BUILD_DIR)/global_place.odb
+$(STAMPS)/scan.hash: $(BUILD_DIR)/global_place.odb
+$(STAMPS)/detail_place.hash: $(BUILD_DIR)/scan.odb
+$(STAMPS)/clock_tree.hash: $(BUILD_DIR)/place.odb
+$(STAMPS)/timing_repair.hash: $(BUILD_DIR)/clock_tree.odb
+$(STAMPS)/global_route.hash: $(BUILD_DIR)/timing_repair.odb
+$(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb
+$(STAMPS)/final.hash: $(BUILD_DIR)/detail_route.odb
+$(STAMPS)/gds.hash: $(BUILD_DIR)/final.def
 
 define timed
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -77,12 +105,45 @@ $(BUILD_DIR)/power_grid.odb: $(STAMPS)/power_grid.hash
 $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place.hash
 	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl)
 
+$(BUILD_DIR)/scan.odb: $(STAMPS)/scan.hash
+	$(call timed,scan,$(OPENROAD) flow/scan.tcl)
+
 $(BUILD_DIR)/place.odb: $(STAMPS)/detail_place.hash
 	$(call timed,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(BUILD_DIR)/clock_tree.odb: $(STAMPS)/clock_tree.hash
+	$(call timed,clock_tree,$(OPENROAD) flow/clock_tree.tcl)
+
+$(BUILD_DIR)/timing_repair.odb: $(STAMPS)/timing_repair.hash
+	$(call timed,timing_repair,$(OPENROAD) flow/timing_repair.tcl)
+
+$(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route.hash
+	$(call timed,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
+	$(call timed,detail_route,THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl)
+
+# final.def, final.v and final.spef come with the database
+$(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
+	$(call timed,final,$(OPENROAD) flow/final.tcl)
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
+
+# The layout is streamed with a technology file whose LEF paths are absolute, since the
+# platform's are relative to the folder of the DEF.
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) --lef-files $(GDS_LEF_FILES)
+	$(call timed,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(BUILD_DIR)/final.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/timing_repair.odb
+route: $(BUILD_DIR)/detail_route.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
 	openroad -python -exit scripts/check_floorplan.py flow/config.mk $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
@@ -102,6 +163,32 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
+# The whole sign-off, from a clean checkout to GDS: every check of the command in both modes, then
+# the project's own scripts. Each part runs even when an earlier one fails, and the target fails
+# when any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = scan-flush xcheck-final trellis-loop targets
+
+# The project's own checks read the built views and fail when one is missing. They name no
+# prerequisite, so that they never start a rebuild.
+trellis-loop:
+	@mkdir -p $(BUILD_DIR)/targets
+	CORNER=ss $(OPENROAD) scripts/trellis_loop_slack.tcl 2>&1 | tee $(BUILD_DIR)/targets/trellis_loop_ss.log
+	CORNER=ff $(OPENROAD) scripts/trellis_loop_slack.tcl 2>&1 | tee $(BUILD_DIR)/targets/trellis_loop_ff.log
+
+targets:
+	@mkdir -p $(BUILD_DIR)/targets
+	openroad -python -exit scripts/check_targets.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/final.odb \
+	  $(BUILD_DIR)/final.spef 2>&1 | tee $(BUILD_DIR)/targets/check_targets.log
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(BUILD_DIR)/synth.v $(BUILD_DIR)/abc.constr \
-	  $(addprefix $(BUILD_DIR)/,floorplan.odb tapcell.odb power_grid.odb global_place.odb place.odb)
+	  $(addprefix $(BUILD_DIR)/,floorplan.odb tapcell.odb power_grid.odb global_place.odb scan.odb place.odb place.v) \
+	  $(addprefix $(BUILD_DIR)/,clock_tree.odb timing_repair.odb global_route.odb detail_route.odb) \
+	  $(addprefix $(BUILD_DIR)/,final.odb final.def final.v final.spef final.gds klayout.lyt)

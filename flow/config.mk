@@ -30,7 +30,33 @@ MACRO_STRAP_PHASE = 1.8
 # placement
 PLACE_DENSITY = 0.65
 
-# routing
+# routing layers
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 TOP_SUPPLY_LAYER = M9
+
+# scan
+SCAN_CHAINS = 16
+
+# clock tree
+# Trunks are estimated on M5, and the SRAM clock pins are taken from the tree ahead of the
+# registers by the SRAM inputs' hold time.
+CLOCK_MIN_LAYER = M4
+CLOCK_WIRE_LAYER = M5
+SRAM_CLOCK_LEAD_PS = 50
+SRAM_CLOCK_REACH_UM = 80
+
+# timing repair, in ps
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+
+# routing
+ROUTING_ADJUSTMENT = 0.3
+ROUTING_ADJUSTMENT_LOWEST = 0.5
+ROUTE_ITERATIONS = 64
+
+# layout streaming
+GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+GDS_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(name).lef)

@@ -236,39 +236,58 @@ def check_vt(block, settings):
     check("SLVT share", share <= float(settings["SLVT_LIMIT_PCT"]), f"{slvt} of {cells} cells, {share:.1f}% (at most {settings['SLVT_LIMIT_PCT']}%)")
 
 
-def trace_chain(block, start_net, scan_inputs):
-    """Follow a scan chain from a net through buffers and scan flops to an output port."""
-    length = 0
-    net = start_net
-    seen = set()
-    while net is not None and net.getName() not in seen:
+def chain_successors(net, scan_inputs):
+    """The scan inputs and output ports that a net reaches through buffers and inverters."""
+    found, pending, seen = [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
         seen.add(net.getName())
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                return length, bterm.getName()
-        following = None
+        found += [("port", bterm) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
+            if inst.getName() in scan_inputs:
+                if iterm.getMTerm().getName() == "SI":
+                    found.append(("flop", inst))
+                continue
+            inputs = [term for term in inst.getITerms() if term.isInputSignal()]
             outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
-            if inst.getName() in scan_inputs and pin == "SI":
-                length += 1
-                following = outputs[0].getNet() if outputs else None
-                break
-            if len([term for term in inst.getITerms() if term.isInputSignal()]) == 1 and len(outputs) == 1:
-                following = outputs[0].getNet()
-        net = following
+            if len(inputs) == 1 and len(outputs) == 1 and re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                pending.append(outputs[0].getNet())
+    return found
+
+
+def trace_chain(block, start_net, scan_inputs):
+    """Follow a scan chain from a net through buffers and scan flops to an output port."""
+    length = 0
+    net = start_net
+    visited = set()
+    while net is not None:
+        successors = chain_successors(net, scan_inputs)
+        flops = [item for kind, item in successors if kind == "flop"]
+        ports = [item.getName() for kind, item in successors if kind == "port" and item.getName().startswith("scan_out")]
+        if not flops and len(ports) == 1:
+            return length, ports[0]
+        if len(flops) != 1:
+            return length, None
+        item = flops[0]
+        if item.getName() in visited:
+            return length, None
+        visited.add(item.getName())
+        length += 1
+        output = item.findITerm("QN")
+        net = output.getNet() if output is not None else None
     return length, None
 
 
-def check_chains(block):
+def check_chains(block, settings):
     scan_cells = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
-    flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
-    if not scan_cells:
-        print(f"NOTE chains: no scan flops in this database yet ({len(flops)} plain flops), so no chain is traced")
-        return
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+    check("scan flops", scan_cells and not plain,
+          f"{len(scan_cells)} scan flops, {len(plain)} plain flops" + (f" ({plain[0]} ...)" if plain else ""))
     lengths, ends = [], []
     for bterm in block.getBTerms():
         match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
@@ -278,8 +297,10 @@ def check_chains(block):
         lengths.append(length)
         ends.append(end == f"scan_out[{match.group(1)}]")
     total = sum(lengths)
-    check("scan chains", all(ends) and total == len(scan_cells) and max(lengths) - min(lengths) <= 1,
-          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {total} of {len(scan_cells)} scan flops stitched")
+    chains = int(settings["SCAN_CHAINS"])
+    check("scan chains", len(lengths) == chains and all(ends) and total == len(scan_cells) and max(lengths) - min(lengths) <= 1,
+          f"{len(lengths)} chains (planned {chains}) of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+          f"{sum(ends)} ending on their scan_out, {total} of {len(scan_cells)} scan flops stitched")
 
 
 def main():
@@ -297,7 +318,7 @@ def main():
     check_pins(placed, limits)
     check_wires(placed, limits)
     check_vt(placed, settings)
-    check_chains(placed)
+    check_chains(placed, settings)
 
     failed = results.count(False)
     print(f"floorplan check: {results.count(True)} passed, {failed} failed")
