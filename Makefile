@@ -58,7 +58,7 @@ inputs.global_route = $(BUILD_DIR)/timing_repair.odb flow/global_route.tcl flow/
 settings.global_route = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
   $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(SETUP_MARGIN) $(HOLD_MARGIN)
 inputs.detail_route = $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON)
-settings.detail_route = $(VT_LIST) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ITERATIONS)
+settings.detail_route = $(VT_LIST) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTE_ITERATIONS)
 inputs.final = $(BUILD_DIR)/detail_route.odb flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
 settings.final = $(VT_LIST)
 inputs.gds = $(BUILD_DIR)/final.def
@@ -171,6 +171,12 @@ OWN_CHECKS = scan-flush xcheck-final trellis-loop targets
 
 # The project's own checks read the built views and fail when one is missing. They name no
 # prerequisite, so that they never start a rebuild.
+scan-flush:
+	bash tests/scan/run.sh $(BUILD_DIR)/final.v
+
+xcheck-final:
+	bash tests/xcheck/run.sh --netlist $(BUILD_DIR)/final.v
+
 trellis-loop:
 	@mkdir -p $(BUILD_DIR)/targets
 	CORNER=ss $(OPENROAD) scripts/trellis_loop_slack.tcl 2>&1 | tee $(BUILD_DIR)/targets/trellis_loop_ss.log

@@ -39,9 +39,6 @@ repair_antennas
 check_antennas
 
 estimate_parasitics -global_routing
-# The figures below keep the hold repair's view, with axi_clk timed as clk. The next stage reads
-# the constraints whole.
-set_case_analysis 0 [get_ports scan_enable]
 report_setup
 report_hold
 write_db $::env(BUILD_DIR)/global_route.odb

@@ -30,9 +30,6 @@ global_connect
 check_supplies
 
 estimate_parasitics -placement
-# The figures below keep the hold repair's view, with axi_clk timed as clk. The next stage reads
-# the constraints whole.
-set_case_analysis 0 [get_ports scan_enable]
 report_setup
 report_hold
 write_db $::env(BUILD_DIR)/timing_repair.odb

@@ -108,8 +108,15 @@ module bromyard_tq_xcheck;
   wire [16:0] control = {res_ready, pred_req, pred_first, pred_recon_valid, level_valid, level_first, level_last,
                          s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp};
 
+  // In a scan-stitched netlist each scan_out bit follows the last flip-flop of its chain, which
+  // need not be reset, so netlist runs leave scan_out out of the check.
+  reg check_scan_out;
+
+  initial
+    check_scan_out = !$test$plusargs("skip_scan_out");
+
   always @(posedge clk or negedge clk) begin
-    if (checking && (^control === 1'bx || ^scan_out === 1'bx)) begin
+    if (checking && (^control === 1'bx || (check_scan_out && ^scan_out === 1'bx))) begin
       failures = failures + 1;
       if (failures <= 10)
         $display("unknown control output in cycle %0d: res_ready %b pred_req %b pred_first %b pred_recon_valid %b level_valid %b level_first %b level_last %b awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b scan_out %b",
