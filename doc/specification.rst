@@ -633,8 +633,12 @@ The modes are ``func`` and ``shift``. In ``shift`` the clock is ``clk`` at
 test enable (including the ``axi_clk`` gate, so ``axi_clk`` follows ``clk``)
 and every SRAM chip enable is low. Every flip-flop is a scan flip-flop on
 ``clk``. The flip-flops form 16 balanced chains from ``scan_in[15:0]`` to
-``scan_out[15:0]``, stitched in placement order. ASAP7's scan flip-flops have
-only an inverted output, so the stitching inverts where the chain needs it.
+``scan_out[15:0]``, stitched in placement order. Each chain runs up one
+vertical stripe of the core and down again, and ends on the flip-flop nearest
+its ``scan_out`` pin, so that the output path fits the 400 ps budget of the
+functional mode. ASAP7's scan flip-flops have only an inverted output, so a
+chain inverts at every flip-flop and its output is the input delayed by its
+length and inverted when the length is odd.
 
 Clock gating is written in the RTL, through ``tq_clock_gate`` on register
 groups that hold still between passes and leaves, with ``scan_enable`` as the
@@ -665,6 +669,19 @@ about 193 x 138 um. The west macro column needs 126 um of height, so the
 outline stays feasible while A is at least about 4,630 um2 (a core height of
 126 um at 54%). The outline is fixed from the first synthesis in the run
 records.
+
+The RTL is frozen with the outline below, derived by the floorplan script
+from the synthesis of the frozen RTL: 18,790.2 um2 of standard cells and
+7,373.5 um2 of macros at 54.00%. The core lies 2.16 um inside the die on every
+side, which leaves room for the pins. Later RTL changes need a reason from a
+report, a review or a failing test, and keep this outline.
+
+=====  =====================  ==========
+item   size (um)              ratio
+=====  =====================  ==========
+die    265.518 x 189.810      1.399:1
+core   261.198 x 185.490      1.408:1
+=====  =====================  ==========
 
 Macro placement
 ---------------

@@ -3,11 +3,15 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 load_checkpoint detail_route
-set vt_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
-
 # fill
-# Decap cells are left out, because after routing they can break spacing to the wires.
-filler_placement [list FILLER_ASAP7_75t_$vt_tag FILLERxp5_ASAP7_75t_$vt_tag]
+# Each flavour's rows take its own fillers, since the implant must match. Decap cells are left
+# out, because after routing they can break spacing to the wires.
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  set vt_tag [string map {VT ""} $vt]
+  lappend fillers FILLER_ASAP7_75t_$vt_tag FILLERxp5_ASAP7_75t_$vt_tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_macros

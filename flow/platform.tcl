@@ -16,8 +16,13 @@ foreach name $macro_names {
 # The RVT buffers only serve as the port driver that the constraints name. The SRAMs have one
 # typical view, which serves both corners.
 source $platform/liberty_suppressions.tcl
-define_corners ss ff
-foreach corner {ss ff} {
+# a timing session of its own loads only the corner named in CORNER
+set corners {ss ff}
+if {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
   set kit_corner [string toupper $corner]
   foreach vt $::env(VT_LIST) {
     foreach group {AO INVBUF OA SIMPLE} {
