@@ -2,10 +2,13 @@ Runs
 ====
 
 Each run took the full-size lane from RTL through the stage named, with the
-flow's settings in ``flow/config.mk``. Slack is at the slow corner with 5% OCV
-and the clock uncertainty, from ``estimate_parasitics -placement`` with ideal
-clocks. Hold, overflow and DRC need a clock tree and routing, which no run has
-reached yet. Area is standard-cell area after the stage, macros excluded.
+flow's settings in ``flow/config.mk``. Slack is at the slow corner and hold at
+the fast corner, with 5% OCV and the clock uncertainty. Runs 01 to 05 give
+``estimate_parasitics -placement`` with ideal clocks. Run 07 gives the flow's
+own timing of the layout extracted by OpenRCX, with both corners in one
+session, and its hold is that of the ``clk`` group. Overflow is that of global
+routing, and DRC counts the detailed router's markers. Area is standard-cell
+area after the stage, macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +73,16 @@ reached yet. Area is standard-cell area after the stage, macros excluded.
      -
      - 138,736
      -
+   * - 07
+     - 0060f30
+     - GDS
+     - -13.3
+     - -0.06
+     - -5.3
+     - 0
+     - 2
+     - 155,202
+     - 21,783
 
 Records:
 
@@ -79,3 +92,4 @@ Records:
 * ``04-registered-reset.rst``
 * ``05-final-placement.rst``
 * ``06-checks-on-bad-inputs.rst``
+* ``07-first-signoff.rst``
