@@ -86,30 +86,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 # The resizer edits the netlist only inside an incremental global route: without one, a pin swap
 # crashes in the router's net callback.
 global_route -start_incremental
-repair_session $repair
+if {$repair eq "vt_swap"} {
+  # The swap would take a hold delay cell for a faster buffer, which undoes the hold repair.
+  set delay_cells [get_cells -filter "ref_name =~ HB*"]
+  set_dont_touch $delay_cells
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  unset_dont_touch $delay_cells
+} else {
+  repair_session $repair
+}
 
 # Only the added and resized cells are legalized. The others are locked meanwhile, so that no
-# routed net moves.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# routed net moves. A flavour swap keeps the footprint and needs no legalization, which would
+# move such cells away from their neighbours for the padding.
+if {$repair ne "vt_swap"} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
 # The touched nets lose their wires, so that the detailed route draws them again.
 set after [net_signatures]
-set touched 0
+set touched {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -117,9 +129,16 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
+  lappend touched $name
 }
-puts "eco: $touched nets to route again"
+puts "eco: [llength $touched] nets to route again"
+if {$repair eq "vt_swap" && [llength $touched]} {
+  foreach name $touched {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : "none"}]
+    puts "eco: $name\n  before: $old\n  after: [dict get $after $name]"
+  }
+  utl::error FLW 33 "the flavour swap changed [llength $touched] nets, which have no route after this session"
+}
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_$::env(ECO_OUTPUT).rpt
 global_connect
 check_supplies

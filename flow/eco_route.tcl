@@ -56,4 +56,4 @@ if {$failed} {
   utl::error FLW 32 "pins without access point, listed in $no_access for the next attempt"
 }
 check_antennas
-write_db $::env(BUILD_DIR)/eco.odb
+write_db $::env(BUILD_DIR)/eco_routed.odb
