@@ -2,9 +2,14 @@ include = "signoff/bromyard_tq.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database is the final one. The rtl check is also run on the floorplan database, with
+# -D database=floorplan, where the netlist is still the synthesis one (make rtl-floorplan).
+[vars]
+database = "final"
+
 [files]
 synth = "build/synth.v"
-odb = "build/final.odb"
+odb = "build/$database.odb"
 gds = "build/final.gds"
 
 [[mode]]
