@@ -84,7 +84,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # repair
 # The resizer edits the netlist only inside an incremental global route: without one, a pin swap
-# crashes in the router's net callback.
+# or a flavour swap crashes in the router's net callback.
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
 global_route -start_incremental
 if {$repair eq "vt_swap"} {
   # The swap would take a hold delay cell for a faster buffer, which undoes the hold repair.
@@ -145,4 +151,31 @@ check_supplies
 
 report_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-write_db $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
+if {$repair ne "vt_swap"} {
+  write_db $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
+  exit
+}
+
+# The incremental route takes the wires off every net of a swapped cell. The swaps are therefore
+# made again on a copy of the routed database that no tool is attached to, and the copy is written.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
+set block [[$copy getChip] getBlock]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] eq $master} continue
+  [$block findInst [$inst getName]] swapMaster [$copy findMaster $master]
+  incr swapped
+}
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+if {$kept != $wired} {
+  utl::error FLW 34 "the flavour swap left $kept nets with wires, against $wired before it"
+}
+puts "eco: $swapped cells swapped, $kept nets keep their wires"
+odb::write_db $copy $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
