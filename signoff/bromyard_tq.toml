@@ -53,6 +53,23 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the responses are OKAY or SLVERR, whose low bit is 0"
 
+# hand-off views, committed under views/ by make views and built again by make handoff
+[[rebuilt]]
+committed = "views/bromyard_tq.lef"
+built = "build/handoff/bromyard_tq.lef"
+
+[[rebuilt]]
+committed = "views/bromyard_tq_*.sdc"
+built = "build/handoff/bromyard_tq_*.sdc"
+
+[[rebuilt]]
+committed = "views/bromyard_tq_*.lib"
+built = "build/handoff/bromyard_tq_*.lib"
+
+[[rebuilt]]
+committed = "views/bromyard_tq.scan"
+built = "build/handoff/bromyard_tq.scan"
+
 # bad inputs of the project's own checks, planted in a copy on every whole run
 # scan flush: two flops of chain 5 swapped, held to the order stitched at placement
 [[fault]]
@@ -144,3 +161,11 @@ build = "rm build/final.spef"
 command = "make targets"
 says = "no parasitics"
 needs = ["build/floorplan.odb", "build/final.odb"]
+
+# Liberty check: the first setup arc of the committed SS model 100 ps late
+[[fault]]
+name = "liberty_setup_arc"
+build = "python3 tests/faults/liberty_setup_arc.py views/bromyard_tq_func_ss.lib"
+command = "make check-liberty"
+says = "in the model and"
+needs = ["build/final.odb", "build/final.spef"]
