@@ -10,7 +10,7 @@ over the whole die. The lane has one clock input, ``clk``, from which it gates
 its own AXI4-Lite clock, and two synchronous resets.
 
 The design is not signed off. The views are built from the best routed
-database, and the open items are listed under Known limits.
+database, that of run 13, and the open items are listed under Known limits.
 
 Views
 =====
@@ -192,12 +192,38 @@ balances its own clock against that mean arrival.
 
 In the ``shift`` mode the clock is 5 ns and every port has 2.0 ns.
 
-The mean clock arrival in run 07, with four columns, was 324.7 ps at SS and 193.3 ps at FF on
-``clk``, with register arrivals from 297.5 to 385.4 ps at SS and 176.8 to
-236.9 ps at FF. The ``axi_clk`` registers arrived at 334.1 to 348.7 ps at SS
-and 204.1 to 216.2 ps at FF. Each timing model carries the earliest and latest
+In run 13 the mean clock arrival on ``clk`` was 369.5 ps at SS and 214.2 ps
+at FF, with register arrivals from 338.4 to 414.8 ps at SS and 193.6 to
+248.6 ps at FF. The ``axi_clk`` registers arrived at 338.8 to 354.8 ps at SS
+and 198.2 to 211.9 ps at FF. Each timing model carries the earliest and latest
 arrival of its own database as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk``.
+``max_clock_tree_path`` on ``clk``. The port registers of each interface
+arrive within a narrower spread (``make targets``, run 13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - registers
+     - spread at SS (ps)
+     - spread at FF (ps)
+   * - ``res_*``
+     - 143
+     - 30.4
+     - 26.0
+   * - ``pred_*``
+     - 172
+     - 25.8
+     - 24.4
+   * - ``level_*``
+     - 106
+     - 15.3
+     - 16.6
+   * - ``s_axi_*``
+     - 136
+     - 8.4
+     - 6.7
 
 The integration constraints are generated from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, because the committed constraints find the mean
@@ -212,19 +238,30 @@ the budgets above apply from the mean arrival as numbers.
 Predictor port
 --------------
 
-The intra predictor folds the reconstructed samples into its reference line
-in the same cycle, so the lane keeps 311 ps (35% of the period) in each
-direction and the predictor has the other 578 ps. On the lane's side the
-input and output registers of the port stand within about 20 um of their pins
-on the north edge, and the 311 ps cover the uncertainty, clock to output or
-setup, and the wire to the pin. The predictor may use its 578 ps from the mean
+The intra predictor folds the reconstructed samples into its reference line in
+the same cycle, so the lane keeps 311 ps (35% of the period) in each direction
+and the predictor has the other 578 ps. On the lane's side the input and
+output registers of the port stand within about 20 um of their pins on the
+north edge, and the 311 ps cover the uncertainty, clock to output or setup,
+and the wire to the pin. The predictor may use its 578 ps from the mean
 arrival for its own clock to output and wire to ``pred_valid`` and
 ``pred_samples``, and for the wire from ``pred_recon_valid`` and
 ``pred_recon`` through its reference-line logic to the setup of its own
 registers. The port carries no timing exception on either side, and the
-predictor must answer each request in order within eight cycles and take
-every reconstructed beat, because the port has no backpressure. The port's
-slack at each pin is not recorded in the runs yet.
+predictor must answer each request in order within eight cycles and take every
+reconstructed beat, because the port has no backpressure. The port's worst
+slack, timed by OpenROAD on run 13's final database and SPEF with one corner a
+session, is +19.8 ps of setup at SS and +14.6 ps of hold at FF on the inputs
+(``u_reconstruct/response_samples``), and +45.2 ps of setup at SS and +51.8 ps
+of hold at FF on the outputs (``pred_first`` and ``pred_recon_valid``).
+
+Trellis loop
+------------
+
+The add-compare-select loop of each trellis engine holds one state cost of
+16 bits per state and carries no timing exception. ``make trellis-loop`` on
+run 13's final database gives its worst setup slack as +96.6 ps at SS (the Cr
+engine) and +434.1 ps at FF, and its worst hold slack as +20.9 ps at FF.
 
 Power
 =====
@@ -236,9 +273,10 @@ pins, so that a parent grid on M8 joins it. No signal of the parent may cross
 the lane on M8 or M9.
 
 Static IR drop is held within 3% per rail, 18.9 mV at the slow corner's
-0.63 V, measured from the lane's M9 pins. Run 07, with four columns, measured 1.38% on VDD and
-1.24% on VSS at 95.5 mW (SS, with the workload's activity), fed at the 12 M9
-straps of each rail. These are estimates, because the SRAMs are counted at the
+0.63 V, measured from the lane's M9 pins. Run 13 measured 1.34% (8.5 mV) on
+VDD, worst at ``u_decision_cr``, and 1.19% (7.5 mV) on VSS, worst at
+``u_decision_joint``, at 87.4 mW (SS, with the workload's activity), fed at the
+12 M9 straps of each rail. These are estimates, because the SRAMs are counted at the
 specification's figures below instead of a power view. In the chip the drop
 of the parent's grid to the lane's pins adds to the lane's own, so the chip's
 budget is shared out between the levels, and the parent must hold its drop at
@@ -310,18 +348,19 @@ that fails are all failures.
 Known limits
 ============
 
-- The lane is not signed off. The two-column layout (run 08) has been placed
-  and globally routed but not yet routed in detail, so its timing, slew,
-  routing, IR drop and views are still to come. The figures in these notes
-  that name run 07 come from the four-column layout and are kept only as
-  guidance.
+- The lane is not signed off. Run 13's whole sign-off run passes every check
+  but ``rtl``, which fails on every netlist from global placement on and passes
+  on the floorplan netlist, a fault of the check, while ``equiv`` passes the
+  final netlist against the synthesis. Run 13 was not built from a clean
+  checkout in one ``make signoff``.
 - The SRAMs have only a typical view. Their timing carries a 10% derate
   instead of corner views, and their power is the specification's figure, so
   SRAM paths, the total power and the IR drop are estimates. The clock tree
   path of the models may include the SRAM clock pins, which are hung about
   50 ps ahead of the registers that drive them.
-- The lane has 121,006 cells after synthesis at two transform columns
-  (run 08), which the specification now plans.
+- The lane has 122,094 cells after synthesis at two transform columns and
+  128,182 placed cells with the taps (run 13), which the specification now
+  plans.
 - One SPEF serves both corners, as described under Views.
 - The models relate the AXI4-Lite ports to ``clk``, and the parent's
   multicycle setting for those ports is needed to match the lane's budget.

@@ -133,6 +133,16 @@ area after the stage, macros excluded.
      - 0
      -
      -
+   * - 13
+     - 8140173
+     - whole sign-off
+     - +10.5
+     - 0.00
+     - 6.1
+     - 0
+     - 0
+     - 128,182
+     - 18,905
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -146,9 +156,10 @@ worst setup (SS) and hold (FF, shift mode) over both modes, and sign-off's
 count of placed cells and their area.
 Run 11 is run 10's detailed route taken through the changed ECO stage to GDS
 and timed by sign-off's slack check alone, which counts no cells.
-Run 12 is the lane built again from the corrected synthesis. Until its
-sign-off run, its slack is the flow's view at SS after global routing, and
-its hold and cells are not given.
+Run 12 is the lane built again from the corrected synthesis. Its slack is
+the flow's view at SS after global routing, and its hold and cells are not
+given. Run 13 is run 12's ECO route taken through the new last session of the
+ECO stage to GDS, with sign-off's figures counted as for run 10.
 
 Records:
 
@@ -164,3 +175,4 @@ Records:
 * ``10-first-signoff-two-columns.rst``
 * ``11-eco-timing-and-rtl-check.rst``
 * ``12-corrected-synthesis.rst``
+* ``13-flavour-swap-and-rtl-tool-fault.rst``

@@ -9,20 +9,18 @@ with a mode and cost word, and returns the winner's reconstructed samples to
 the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 1.125 GHz with ten SRAM macros, built with two transform columns.
 
-![layout of run 10 after the ECO route, cells coloured by unit, macros named](runs/10-final.png)
+![layout of run 13 after the ECO stage, cells coloured by unit, macros named](runs/13-final.png)
 
-The design is **not signed off**. Run 10 built the two-column lane to GDS
-through the `eco` stage and ran the first whole `signoff run` at two columns,
-which ended in SIGNOFF FAIL on setup and on the `rtl` check. Every other check
-passed: hold in both modes at SS, TT and FF, slew and capacitance, routing,
-DRC, LVS, the power grid and static IR drop, power, clocks and the
-constraints. Run 11 took the same detailed route through the corrected `eco`
-stage, and sign-off's slack check then passes in both modes at SS, TT and FF
-(setup +1.9 ps at SS, hold +3.3 ps). The `rtl` failure came from synthesis,
-which merged the two column units' gate-enable registers, and synthesis now
-keeps them apart. The check passes on the floorplan netlist of the new
-synthesis but still fails on run 12's final netlist, laid out from it, so the
-`rtl` miss stands in `signoff/pending`.
+The design is **not signed off**. Run 13 built the two-column lane to GDS
+through the `eco` stage, and its whole `signoff run` ended in SIGNOFF OPEN:
+29 checks pass, in both modes at SS, TT and FF, and the one open check is
+`rtl`, which is listed in `signoff/pending` as a fault of the check. That
+check passes on the floorplan netlist of the synthesis and fails on every
+netlist from global placement on, although those netlists equal the floorplan
+netlist at every register, SRAM pin and output, and sign-off's `equiv` check
+passes the final netlist against the synthesis. `make rtl-floorplan` and
+`equiv` stand in for it. Run 13 reuses run 12's layout up to the ECO route,
+and no `make signoff` from a clean checkout has been run yet.
 
 The outline is frozen with the RTL at two transform columns, as the
 specification gives it (Physical design, Outline): die 252.342 x 180.360 um
@@ -34,29 +32,29 @@ failing test.
 
 ## Targets and results
 
-Figures come from run 10, whose layout was built from the RTL of commit 8140173
-and the scripts of commit 4c856e5, and whose whole sign-off run is recorded in
-`runs/signoff.csv` and `runs/10-first-signoff-two-columns.rst`, except the
-timing rows, which come from run 11 (the `eco` stage of commit 76f8adf on run
-10's detailed route, `runs/11-eco-timing-and-rtl-check.rst`). Sign-off figures
-are its own, from its extraction, one mode and corner a session.
+Figures come from run 13 (`runs/13-flavour-swap-and-rtl-tool-fault.rst`),
+whose layout was built from the RTL of commit 8140173, synthesized and laid
+out to the ECO route by the scripts of commit 4521e5a (run 12) and finished by
+the `eco` stage of commit faa201b. Its whole sign-off run is recorded in
+`runs/signoff.csv`. Sign-off figures are its own, from its extraction, one
+mode and corner a session.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +1.9 ps at SS, +90.6 ps at TT, +133.2 ps at FF (run 11); run 10 missed by 26.4 ps at SS | met |
-| AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst path +163.8 ps at SS) | met |
-| trellis loop | positive slack at SS and FF, no exception | +85.5 ps at SS, +419.7 ps at FF, hold +28.6 ps at FF (`make trellis-loop`) | met |
-| hold | met at every corner, 8 ps uncertainty | sign-off: +9.7 ps at FF, +15.1 ps at TT and +19.5 ps at SS in `func`; +3.3 ps at FF in `shift` (run 11) | met |
-| port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc and clocks checks pass, port-register spread at most 22.9 ps at SS; the levels-port input `level_ready` that missed in run 10 meets setup by 51.4 ps in run 11 | met |
-| modes | functional, and scan shift at 200 MHz | 16 chains of 1,152 and 1,153 flops, flushed on the final netlist; shift setup +2.44 ns, hold +3.3 ps | met |
-| outline | rectangle 1.4:1, 54% starting utilization | die 252.342 x 180.360 um (45,512 um2, goal at most 45,513), 1.3991:1, 54.19% | met, frozen |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +10.5 ps at SS, +97.0 ps at TT, +139.0 ps at FF | met |
+| AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst `axi_clk` path +185.6 ps at SS) | met |
+| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop`) | met |
+| hold | met at every corner, 8 ps uncertainty | sign-off: +8.2 ps at FF, +11.5 ps at TT and +14.0 ps at SS in `func`; +6.1 ps at FF in `shift` | met |
+| port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc, constrained and clocks checks pass, port skew 30.1 ps at SS; predictor outputs +45.2 ps of setup at SS | met |
+| modes | functional, and scan shift at 200 MHz | 16 chains of 1,156 and 1,157 flops, flushed on the final netlist; shift setup +2.54 ns, hold +6.1 ps | met |
+| outline | rectangle 1.4:1, 54% starting utilization | die 252.342 x 180.360 um (45,512 um2, goal at most 45,513), 1.3991:1, 54.36% | met, frozen |
 | edges | residuals west, predictor north, levels east, AXI4-Lite south | 0 of 578 pins off their edge | met |
-| layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, 801,127 um and 1,329,661 vias, no marker; sign-off routing, DRC and LVS pass | met |
-| Vt mix | SLVT at most 28% of cells | 9.4% (11,975 of 127,901 cells) | met |
-| static IR drop | at most 3% per rail | 1.34% (8.5 mV) at SS, at 87.2 mW with the macros at their stated power, an estimate | met |
+| layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, 808,546 um and 1,337,334 vias, no marker; sign-off routing, DRC and LVS pass | met |
+| Vt mix | SLVT at most 28% of cells | 9.9% (12,689 of 128,182 cells) | met |
+| static IR drop | at most 3% per rail | 1.34% (8.5 mV) at SS, at 87.4 mW with the macros at their stated power, an estimate | met |
 | 16x16 latency | workload mean at most 1,470 cycles at two columns | 1,312 cycles, dense leaf 1,525 (bench); 745 and 1,029 at four columns | met |
-| size | the synthesis at two columns, first planned at about 50,000 cells | 121,583 synthesized cells, 127,901 placed with taps, cell area 18,849 um2 | replanned (specification, Size) |
-| function | bit-exact against the model | bench, coverage (99.3% of lines, 98.1% of branches), mutants, gate simulation of every run on both netlists and `equiv` pass; the `rtl` check fails on run 10's netlist (3,479 of 18,747 registers) and passes on the floorplan netlist of the corrected synthesis | open: pending |
+| size | the synthesis at two columns, first planned at about 50,000 cells | 122,094 synthesized cells, 128,182 placed with taps, cell area 18,905 um2 | replanned (specification, Size) |
+| function | bit-exact against the model | bench, coverage (99.3% of lines, 98.1% of branches), mutants, gate simulation of every run on both netlists and `equiv` pass; `rtl` passes on the floorplan netlist and fails on the final one, a fault of the check | open: pending (tool) |
 
 ## Using the repository
 
@@ -79,8 +77,8 @@ power grid, placement and scan stitching, the floorplan and scan check, and
 `signoff run --early` on the placed database. CI places without timing
 (`GPL_TIMING_DRIVEN=0`), which checks the same constraints, macros, supplies
 and chains in two minutes instead of thirty. A rehearsal of `.ci/run` in a
-fresh clone of commit 88efcef took 26 minutes on 4 threads, beside a layout
-run.
+fresh clone of commit 39c061a took 27 minutes on 4 threads, beside a whole
+sign-off run.
 
     make formal
 
@@ -112,7 +110,17 @@ that no session touched and find no access point on one of its pins (DRT-1231); 
 the pin and stops, and the stage routes again with that net's wires removed, up to three times. The layout takes about
 70 minutes through global routing on 8 threads, 28 of them in timing-driven
 global placement, and about four hours to GDS. A whole `signoff run` on
-8 threads took 61 minutes (run 10).
+8 threads took 61 minutes in run 10, and 80 minutes in run 13 beside a CI
+rehearsal and an ECO route.
+
+    make rtl-floorplan
+
+runs sign-off's `rtl` check on the floorplan database, whose netlist is the
+synthesis one, with `-D database=floorplan`. With sign-off's `equiv` check of
+the final netlist against the synthesis it stands in for the `rtl` check on
+the final netlist, which is listed in `signoff/pending` as a fault of the
+check. Its only failing item is then that pending row, which matches nothing
+in a run on the floorplan database.
 
 | folder | contents |
 |---|---|
@@ -129,12 +137,12 @@ global placement, and about four hours to GDS. A whole `signoff run` on
 
 ## Open items
 
-- The `rtl` check failed on run 10's final netlist: 224 registers of the RTL had no partner and 3,479 next states differed. Synthesis had merged the `write_low` and `write_high` registers of the two column units, which enable the shadow clock gates, into flops named after one unit and driving the other unit's nets. Synthesis now keeps them (commit 4521e5a), and the check passes on the floorplan netlist of that synthesis. On run 12's final netlist of the same synthesis it still fails (160 registers without a partner, 2,451 next states and 47 SRAM inputs differ), so a layout stage after the floorplan adds a cause that has not been found. The row stays in `signoff/pending`.
-- Run 11's setup margin at SS is 1.9 ps, and run 12's final report reads -1.5 ps at SS (`u_residual/energy_magnitude[1][6]`, with both corners in one session). The `eco` sessions time the nets that they touched on the placement estimate, and their last setup session read +11.8 ps and +10.7 ps before the route. A setup session after the route that swaps Vt only (`repair_timing -sequence`) needs no route, since the flavours differ only in their implant layers.
+- The `rtl` check fails on every netlist from global placement on, with 2,451 of 18,811 next states and 47 SRAM inputs that differ and 160 registers of the RTL without a partner, and passes on the floorplan netlist of the same synthesis. A Yosys and ABC miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, proves them equal, and sign-off's `equiv` passes the final netlist against the synthesis, so the row in `signoff/pending` starts with 'tool:'. `make rtl-floorplan` and `equiv` stand in for it (run 13).
+- The last `eco` session swaps flavours only, on the extracted ECO route, and gives setup +10.5 ps at SS. The resizer needs an incremental global route, which takes the wires off the nets of every swapped cell, so the session writes its swaps on an untouched copy of its input database. The ECO route itself still costs about 12 ps of the other sessions' 10 ps margin, because they time the nets that they touch on the placement estimate.
 - The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
 - Scan links carry 3,023 of the 4,220 hold cells placed before routing. A link between two flops on different branches of the tree misses hold at FF by the derate on about 230 ps of insertion, and the chains are stitched by placement before the tree exists. Ordering each chain by clock branch after the tree is built would remove most of them; the scan flush and the scan-order view would then take the order from a later netlist.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
-- The hand-off views were built and `make check-liberty` passed on run 10's final database, but no view is committed under `views/` or listed under `[[rebuilt]]`, since the layout must be built again from the corrected synthesis, and release 1.0 has not been made. `make check-liberty` now reads the committed models, so it fails until `views/` holds them. The integration notes still quote run 07's clock arrivals and IR drop.
+- The hand-off views of run 13 are committed under `views/` and listed under `[[rebuilt]]`, and run 13's whole sign-off run found them equal to the ones built. Release 1.0 has not been made: it needs `make signoff` from a clean checkout, whole, which has not been run. Run 13 reuses run 12's layout up to the ECO route, and its second ECO route attempt and its flavour-swap session were started by hand with the committed scripts.
 - Synthesis varies by a few cells from run to run, so the frozen core size is kept in `flow/config.mk` (`FROZEN_CORE`).
 - Two mutants survive in the default draw and one in the draw of `--seed 2`, within the bars. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `leaf_active` in the sequencer's decision and `two_across` in `tq_trellis` are proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`). The kill of the early Cb cost mutant rests on 5 to 8 cycles of pass timing at two columns. Two mutants of the seed-2 draw in `tq_transform` (a dequantized value of exactly 32,767.5, and a pass-last flag taken a cycle early, which changes only timing) survive without a directed test.
 - The unit bench `tests/unit/tq_registers_tb.sv` checks outputs before the first reset edge, so it passes only from an all-zero start and is left out of `tests/unit/run.sh`.
