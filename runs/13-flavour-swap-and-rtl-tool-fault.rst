@@ -171,6 +171,14 @@ What was and was not run
   databases of run 12; the Yosys and ABC miter of the floorplan and
   global-placement netlists, from scratch scripts that are not in the
   repository.
+* Run in part: ``make final`` on another copy of run 12's build folder, which
+  reran the whole ECO stage from the detailed route with commit faa201b. Its
+  five sessions made exactly run 12's changes (4 Vt swaps, 236 and 15 hold
+  cells, 22 resized cells, none), and the first ECO route attempt stopped in
+  iteration 2 on the same pin (DRT-1231 on
+  ``g_slot[7].g_lane[1].vector_low_value[6]``, after 1,294 and 649 markers).
+  The stage listed the pin and started the second attempt by itself, with
+  that net's wires removed. The run was stopped there to free the machine.
 * Not run: ``make signoff`` from a clean checkout. Run 13 reuses run 12's
   layout up to the ECO route, and its two ECO route attempts and the new
   session were started by hand.
