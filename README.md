@@ -139,7 +139,7 @@ in a run on the floorplan database.
 
 - The `rtl` check fails on every netlist from global placement on, with 2,451 of 18,811 next states and 47 SRAM inputs that differ and 160 registers of the RTL without a partner, and passes on the floorplan netlist of the same synthesis. A Yosys and ABC miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, proves them equal, and sign-off's `equiv` passes the final netlist against the synthesis, so the row in `signoff/pending` starts with 'tool:'. `make rtl-floorplan` and `equiv` stand in for it (run 13).
 - The last `eco` session swaps flavours only, on the extracted ECO route, and gives setup +10.5 ps at SS. The resizer needs an incremental global route, which takes the wires off the nets of every swapped cell, so the session writes its swaps on an untouched copy of its input database. The ECO route itself still costs about 12 ps of the other sessions' 10 ps margin, because they time the nets that they touch on the placement estimate.
-- The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
+- The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. On run 12's layout its first attempt stops in iteration 2 on DRT-1231 at the same pin every time, after 34 minutes, and the second attempt takes 52 minutes. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
 - Scan links carry 3,023 of the 4,220 hold cells placed before routing. A link between two flops on different branches of the tree misses hold at FF by the derate on about 230 ps of insertion, and the chains are stitched by placement before the tree exists. Ordering each chain by clock branch after the tree is built would remove most of them; the scan flush and the scan-order view would then take the order from a later netlist.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
 - The hand-off views of run 13 are committed under `views/` and listed under `[[rebuilt]]`, and run 13's whole sign-off run found them equal to the ones built. Release 1.0 has not been made: it needs `make signoff` from a clean checkout, whole, which has not been run. Run 13 reuses run 12's layout up to the ECO route, and its second ECO route attempt and its flavour-swap session were started by hand with the committed scripts.
