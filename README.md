@@ -77,8 +77,8 @@ power grid, placement and scan stitching, the floorplan and scan check, and
 `signoff run --early` on the placed database. CI places without timing
 (`GPL_TIMING_DRIVEN=0`), which checks the same constraints, macros, supplies
 and chains in two minutes instead of thirty. A rehearsal of `.ci/run` in a
-fresh clone of commit 39c061a took 27 minutes on 4 threads, beside a whole
-sign-off run.
+fresh clone of commit b78fd1e took 21 minutes on 4 threads, beside a layout
+run.
 
     make formal
 
