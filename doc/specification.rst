@@ -976,3 +976,23 @@ The trellis loop and the predictor port carry no timing exception. Every other
 unit is pipelined until its placed slack at the slow corner is within 5% of
 the period. A flow script reports the loop's worst slack at both corners from
 the signed-off database.
+
+Change history
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - version
+     - commit
+     - change
+   * - 1.0
+     - d83446c
+     - First release: the lane at two transform columns on the frozen outline
+       of 252.342 x 180.360 um, built to GDS by ``make signoff`` from a clean
+       checkout (run 14), with its hand-off views. Its sign-off ended in
+       SIGNOFF OPEN, so the release is not signed off: the rtl check fails on
+       every netlist from global placement on, a fault of the check, and
+       passes on the floorplan netlist, while equiv passes the final netlist
+       against the synthesis.

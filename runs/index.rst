@@ -143,6 +143,16 @@ area after the stage, macros excluded.
      - 0
      - 128,182
      - 18,905
+   * - 14
+     - 8140173
+     - whole sign-off, release 1.0
+     - +10.5
+     - 0.00
+     - 6.1
+     - 0
+     - 0
+     - 128,182
+     - 18,905
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -160,6 +170,8 @@ Run 12 is the lane built again from the corrected synthesis. Its slack is
 the flow's view at SS after global routing, and its hold and cells are not
 given. Run 13 is run 12's ECO route taken through the new last session of the
 ECO stage to GDS, with sign-off's figures counted as for run 10.
+Run 14 is the release run of release 1.0: ``make signoff`` from a clean
+checkout of commit d83446c, whose databases equal run 13's byte for byte.
 
 Records:
 
@@ -176,3 +188,4 @@ Records:
 * ``11-eco-timing-and-rtl-check.rst``
 * ``12-corrected-synthesis.rst``
 * ``13-flavour-swap-and-rtl-tool-fault.rst``
+* ``14-release-1.0.rst``

@@ -9,18 +9,22 @@ with a mode and cost word, and returns the winner's reconstructed samples to
 the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 1.125 GHz with ten SRAM macros, built with two transform columns.
 
-![layout of run 13 after the ECO stage, cells coloured by unit, macros named](runs/13-final.png)
+![layout of release 1.0 (runs 13 and 14, the same database), cells coloured by unit, macros named](runs/13-final.png)
 
-The design is **not signed off**. Run 13 built the two-column lane to GDS
-through the `eco` stage, and its whole `signoff run` ended in SIGNOFF OPEN:
-29 checks pass, in both modes at SS, TT and FF, and the one open check is
-`rtl`, which is listed in `signoff/pending` as a fault of the check. That
-check passes on the floorplan netlist of the synthesis and fails on every
-netlist from global placement on, although those netlists equal the floorplan
+**Release 1.0 is commit d83446c.** Its release run, run 14
+(`runs/14-release-1.0.rst`), is `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout: it built the two-column lane from the RTL to GDS with the
+`eco` stage, wrote the hand-off views, ran the whole `signoff run` and the
+project's own checks. Its databases equal run 13's byte for byte.
+
+The design is **not signed off**. The release run's sign-off ended in
+SIGNOFF OPEN: every check passes in both modes at SS, TT and FF except `rtl`,
+which is listed in `signoff/pending` as a fault of the check. That check
+passes on the floorplan netlist of the synthesis and fails on every netlist
+from global placement on, although those netlists equal the floorplan
 netlist at every register, SRAM pin and output, and sign-off's `equiv` check
 passes the final netlist against the synthesis. `make rtl-floorplan` and
-`equiv` stand in for it. Run 13 reuses run 12's layout up to the ECO route,
-and no `make signoff` from a clean checkout has been run yet.
+`equiv` stand in for it.
 
 The outline is frozen with the RTL at two transform columns, as the
 specification gives it (Physical design, Outline): die 252.342 x 180.360 um
@@ -32,18 +36,18 @@ failing test.
 
 ## Targets and results
 
-Figures come from run 13 (`runs/13-flavour-swap-and-rtl-tool-fault.rst`),
-whose layout was built from the RTL of commit 8140173, synthesized and laid
-out to the ECO route by the scripts of commit 4521e5a (run 12) and finished by
-the `eco` stage of commit faa201b. Its whole sign-off run is recorded in
-`runs/signoff.csv`. Sign-off figures are its own, from its extraction, one
-mode and corner a session.
+Figures come from run 14, the release run of commit d83446c
+(`runs/14-release-1.0.rst`), whose whole sign-off run is recorded in
+`runs/signoff.csv`. Its databases are run 13's byte for byte
+(`runs/13-flavour-swap-and-rtl-tool-fault.rst`), and every sign-off figure is
+the same in both. Sign-off figures are its own, from its extraction, one mode
+and corner a session.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +10.5 ps at SS, +97.0 ps at TT, +139.0 ps at FF | met |
 | AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst `axi_clk` path +185.6 ps at SS) | met |
-| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop`) | met |
+| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop` on the release database, run 14) | met |
 | hold | met at every corner, 8 ps uncertainty | sign-off: +8.2 ps at FF, +11.5 ps at TT and +14.0 ps at SS in `func`; +6.1 ps at FF in `shift` | met |
 | port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc, constrained and clocks checks pass, port skew 30.1 ps at SS; predictor outputs +45.2 ps of setup at SS | met |
 | modes | functional, and scan shift at 200 MHz | 16 chains of 1,156 and 1,157 flops, flushed on the final netlist; shift setup +2.54 ns, hold +6.1 ps | met |
@@ -102,16 +106,19 @@ every check in both modes, and then the project's own checks:
 Their bad-input runs are `[[fault]]` entries of the sign-off configuration,
 so every whole run repeats them. Each stage logs its time and peak memory in
 `build/logs/times.txt`. Detailed routing runs on ROUTE_THREADS threads, 12
-unless set. Its memory follows the routed design rather than the thread count:
-run 10's route peaked at 43.9 GB in 1 h 41 min, and the `eco` stage's route,
-which works over the whole die again, at 44.9 GB in 1 h 08 min. The machine
-had 31 GB of swap beside its 47 GB, which stayed unused. The ECO route can rip up a net
-that no session touched and find no access point on one of its pins (DRT-1231); it then lists
-the pin and stops, and the stage routes again with that net's wires removed, up to three times. The layout takes about
-70 minutes through global routing on 8 threads, 28 of them in timing-driven
-global placement, and about four hours to GDS. A whole `signoff run` on
-8 threads took 61 minutes in run 10, and 80 minutes in run 13 beside a CI
-rehearsal and an ECO route.
+unless set. Its memory follows the routed design rather than the thread count.
+In the release run (run 14) the layout took 77 minutes through global
+routing on 8 threads (36 of them in timing-driven global placement), the
+detailed route 1 h 44 min at a 43.9 GB peak, the `eco` stage 2 h 00 min, of
+which the ECO route took 1 h 39 min at 45.3 GB, and final, GDS and the views
+10 minutes: 5.2 hours in all. The ECO route works over the whole die again.
+It can rip up a net that no session touched and find no access point on one
+of its pins (DRT-1231); it then lists the pin and stops, and the stage routes
+again with that net's wires removed, up to three times. On this layout the
+first attempt stops so after 34 minutes every time. The machine has 31 GB of
+swap beside its 47 GB: never run two routes at once. A whole `signoff run`
+on 8 threads took 61 minutes in run 10 and 51 minutes in run 14, and the
+own checks after it 16 minutes.
 
     make rtl-floorplan
 
@@ -119,8 +126,9 @@ runs sign-off's `rtl` check on the floorplan database, whose netlist is the
 synthesis one, with `-D database=floorplan`. With sign-off's `equiv` check of
 the final netlist against the synthesis it stands in for the `rtl` check on
 the final netlist, which is listed in `signoff/pending` as a fault of the
-check. Its only failing item is then that pending row, which matches nothing
-in a run on the floorplan database.
+check. In the release build it passed, with 81 of 57,299 compare points
+resting on random runs, and named the pending row only in a note, since the
+row matches nothing there (run 14).
 
 | folder | contents |
 |---|---|
@@ -137,12 +145,12 @@ in a run on the floorplan database.
 
 ## Open items
 
-- The `rtl` check fails on every netlist from global placement on, with 2,451 of 18,811 next states and 47 SRAM inputs that differ and 160 registers of the RTL without a partner, and passes on the floorplan netlist of the same synthesis. A Yosys and ABC miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, proves them equal, and sign-off's `equiv` passes the final netlist against the synthesis, so the row in `signoff/pending` starts with 'tool:'. `make rtl-floorplan` and `equiv` stand in for it (run 13).
+- The `rtl` check fails on every netlist from global placement on, with 2,451 of 18,811 next states and 47 SRAM inputs that differ and 160 registers of the RTL without a partner, and passes on the floorplan netlist of the same synthesis. A Yosys and ABC miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, proves them equal, and sign-off's `equiv` passes the final netlist against the synthesis, so the row in `signoff/pending` starts with 'tool:'. `make rtl-floorplan` and `equiv` stand in for it (runs 13 and 14). Copies of the final database with the 27 tie cells that global placement splits renamed, or joined back into one, gave the same result, so those are not the cause. The registers without a partner are ones that synthesis merged into others or removed, and every differing next state lies in the joint choice's quantizer lane and trellis engine (run 14 record).
 - The last `eco` session swaps flavours only, on the extracted ECO route, and gives setup +10.5 ps at SS. The resizer needs an incremental global route, which takes the wires off the nets of every swapped cell, so the session writes its swaps on an untouched copy of its input database. The ECO route itself still costs about 12 ps of the other sessions' 10 ps margin, because they time the nets that they touch on the placement estimate.
 - The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. On run 12's layout its first attempt stops in iteration 2 on DRT-1231 at the same pin every time, after 34 minutes, and the second attempt takes 52 minutes. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
 - Scan links carry 3,023 of the 4,220 hold cells placed before routing. A link between two flops on different branches of the tree misses hold at FF by the derate on about 230 ps of insertion, and the chains are stitched by placement before the tree exists. Ordering each chain by clock branch after the tree is built would remove most of them; the scan flush and the scan-order view would then take the order from a later netlist.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
-- The hand-off views of run 13 are committed under `views/` and listed under `[[rebuilt]]`, and run 13's whole sign-off run found them equal to the ones built. Release 1.0 has not been made: it needs `make signoff` from a clean checkout, whole, which has not been run. Run 13 reuses run 12's layout up to the ECO route, and its second ECO route attempt and its flavour-swap session were started by hand with the committed scripts.
+- Release 1.0 (commit d83446c) is recorded by run 14, which was started in a fresh clone of b42d67f and resumed once, in the same clone moved to d83446c, from the last stage written; the commits between them change only documents. Its views equal those committed under `views/`. `make formal` is not part of `make signoff` and was not run on it.
 - Synthesis varies by a few cells from run to run, so the frozen core size is kept in `flow/config.mk` (`FROZEN_CORE`).
 - Two mutants survive in the default draw and one in the draw of `--seed 2`, within the bars. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `leaf_active` in the sequencer's decision and `two_across` in `tq_trellis` are proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`). The kill of the early Cb cost mutant rests on 5 to 8 cycles of pass timing at two columns. Two mutants of the seed-2 draw in `tq_transform` (a dequantized value of exactly 32,767.5, and a pass-last flag taken a cycle early, which changes only timing) survive without a directed test.
 - The unit bench `tests/unit/tq_registers_tb.sv` checks outputs before the first reset edge, so it passes only from an all-zero start and is left out of `tests/unit/run.sh`.
