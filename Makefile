@@ -66,7 +66,7 @@ inputs.eco = $(BUILD_DIR)/detail_route.odb flow/eco.tcl flow/eco_extract.tcl flo
   scripts/spef_subset.py constraints/shift.sdc $(OPENROAD_COMMON)
 settings.eco = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(ROUTE_ITERATIONS)
-inputs.final = $(BUILD_DIR)/eco.odb flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
+inputs.final = $(BUILD_DIR)/eco.odb $(BUILD_DIR)/net_names.txt flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
 settings.final = $(VT_LIST)
 inputs.gds = $(BUILD_DIR)/final.def
 settings.gds = $(GDS_FILES) $(GDS_LEF_FILES)
@@ -89,7 +89,7 @@ $(STAMPS)/timing_repair.hash: $(BUILD_DIR)/clock_tree.odb
 $(STAMPS)/global_route.hash: $(BUILD_DIR)/timing_repair.odb
 $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb
 $(STAMPS)/eco.hash: $(BUILD_DIR)/detail_route.odb
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/net_names.txt
 $(STAMPS)/gds.hash: $(BUILD_DIR)/final.def
 
 define timed
@@ -171,6 +171,11 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	  test -s $(ECO_NO_ACCESS) || exit 1; done; exit 1')
 	$(call timed,eco_extract_routed,env ECO_INPUT=eco_routed $(ECO_EXTRACT))
 	$(call timed,eco_vt_swap,env CORNER=ss ECO_MODE=func ECO_REPAIR=vt_swap ECO_INPUT=eco_routed ECO_OUTPUT=eco $(ECO))
+
+# The named nets of the synthesis netlist, each with a load pin, from which the final stage gives
+# back the names that buffer removal dropped.
+$(BUILD_DIR)/net_names.txt: $(BUILD_DIR)/floorplan.odb flow/net_names.py
+	$(call timed,net_names,openroad -python -exit flow/net_names.py $(BUILD_DIR)/floorplan.odb $@)
 
 # final.def, final.v and final.spef come with the database
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
@@ -317,7 +322,7 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(BUILD_DIR)/synth.v $(BUILD_DIR)/abc.constr \
+	rm -rf $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(BUILD_DIR)/synth.v $(BUILD_DIR)/abc.constr $(BUILD_DIR)/net_names.txt \
 	  $(addprefix $(BUILD_DIR)/,floorplan.odb tapcell.odb power_grid.odb global_place.odb scan.odb place.odb place.v) \
 	  $(addprefix $(BUILD_DIR)/,clock_tree.odb repair_setup.odb repair_hold.odb repair_shift.odb repair_resetup.odb) \
 	  $(addprefix $(BUILD_DIR)/,timing_repair.odb global_route.odb detail_route.odb) \

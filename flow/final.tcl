@@ -3,6 +3,53 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 load_checkpoint eco
+
+# net names
+# Global placement and the repairs remove buffers, and a removed buffer takes one of its two
+# net names with it. Among them are names that sign-off's rtl check needs to pair the RTL's
+# registers with the netlist's (run 15). Each named net of the synthesis netlist that is
+# gone gives its name to the net now at its first load pin that is not a buffer, where that net
+# has only a generated name. Only names change: no cell, pin or wire.
+proc restore_net_names {file report} {
+  set block [ord::get_db_block]
+  set restored 0
+  set kept 0
+  set named 0
+  set gone 0
+  set stream [open $file r]
+  while {[gets $stream line] >= 0} {
+    # split, not list parsing, since the names hold escaped brackets
+    lassign [split $line " "] name inst_name pin_name
+    if {[$block findNet $name] ne "NULL"} {
+      incr kept
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set net NULL
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm $pin_name] getNet]
+    }
+    if {$net eq "NULL"} {
+      incr gone
+      continue
+    }
+    if {![regexp {^(_[0-9]+_|net[0-9]+)$} [$net getName]]} {
+      incr named
+      continue
+    }
+    $net rename $name
+    incr restored
+  }
+  close $stream
+  set summary "net names: $restored given back, $kept kept, $named gone with a net that has another name,\
+    $gone without their load pin"
+  puts $summary
+  set out [open $report w]
+  puts $out $summary
+  close $out
+}
+restore_net_names $::env(BUILD_DIR)/net_names.txt $::env(BUILD_DIR)/reports/final_net_names.txt
+
 # fill
 # Each flavour's rows take its own fillers, since the implant must match. Decap cells are left
 # out, because after routing they can break spacing to the wires.
