@@ -30,7 +30,7 @@ LOGS = $(BUILD_DIR)/logs
 OPENROAD_COMMON = flow/platform.tcl flow/checks.tcl $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts route eco final check-floorplan early ci signoff clean FORCE \
-  scan-flush xcheck-final trellis-loop targets formal rtl-floorplan
+  scan-flush xcheck-final trellis-loop targets formal
 all: place
 
 # inputs and settings of each stage
@@ -295,12 +295,6 @@ OWN_CHECKS += check-liberty
 # prerequisite, so that they never start a rebuild.
 scan-flush:
 	bash tests/scan/run.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/place.v
-
-# Sign-off's rtl check fails on every netlist from global placement on, although they equal the
-# floorplan netlist at every register, SRAM pin and output. Its run on the floorplan database
-# stands in until the check is mended, together with sign-off's equiv of the final netlist.
-rtl-floorplan:
-	signoff run $(SIGNOFF_CONFIG) --only rtl -D database=floorplan -j $(THREADS) --out $(BUILD_DIR)/signoff_rtl_floorplan
 
 xcheck-final:
 	bash tests/xcheck/run.sh --netlist $(BUILD_DIR)/final.v

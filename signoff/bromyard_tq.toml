@@ -2,8 +2,8 @@ include = "signoff/bromyard_tq.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database is the final one. The rtl check is also run on the floorplan database, with
-# -D database=floorplan, where the netlist is still the synthesis one (make rtl-floorplan).
+# The database is the final one; -D database=NAME runs checks on build/NAME.odb instead, as the
+# rtl check was run on the floorplan database with buffers removed (run 15).
 [vars]
 database = "final"
 
