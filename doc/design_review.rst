@@ -48,7 +48,7 @@ named by their ``+test`` argument.
    "L9", "Run 10's rtl check: 224 registers of the RTL had no partner in the final netlist, 3,479 next states and 47 SRAM inputs differed, while equiv and gate simulation passed. The placed netlist before scan failed the same way. Synthesis had merged the ``write_low`` and ``write_high`` registers of the two column units, whose next states are equal, into one flop named after one unit and driving the other unit's net, so the check found no partner for that unit's gate enables and compared every register behind those gates against a free enable.", "serious", "Synthesis keeps each unit's own enable registers (64 flip-flops, 18,503 against 18,439). The rtl check then passes on the floorplan netlist of that synthesis, with 81 of 57,299 compare points resting on random cycles.", "sign-off rtl check on the floorplan netlist, run 12"
    "L10", "Run 12's ECO route, in its third iteration: the router ripped up ``u_transform/g_unit[1].u_column/g_slot[7].g_lane[1].shadow_low[6]``, which no repair session had touched and whose cells had no new neighbour, and stopped with DRT-1231 because the flop's D pin had no access point. The router takes the pins of routed nets as they stand.", "serious", "The ECO route lists the pins that DRT-1231 names and stops; the stage removes the wires of their nets and routes again, up to three attempts.", "the ECO route of run 12 and of every later run"
    "L11", "Run 12's final database in sign-off's slack check: setup -1.5 ps at SS from ``u_residual/queue_data[0][80]`` to ``u_residual/energy_magnitude[1][6]``, two endpoints and -2.2 ps in all. The last ECO session had left +10.7 ps before the ECO route, which took about 12 ps, since the sessions time the nets that they touched on the placement estimate.", "serious", "A last session at SS, on the extracted ECO route, swaps flavours only, with the hold delay cells held, and fails if any net's cells, pins or places change. The incremental global route that the resizer needs took the wires off the 23 nets of the 8 swapped cells, which sign-off's lvs and parasitics checks found open, so the session makes the swaps again on a copy of the routed database that no tool is attached to and writes that copy. On run 12's routed ECO database it swapped 8 cells and read +10.5 ps.", "run 13 (sign-off slack, lvs and parasitics checks)"
-   "L12", "The rtl check passes on the floorplan netlist of run 12's synthesis and fails on its global-placement netlist and every later one, with 160 registers of the RTL without a partner, ``u_sequencer.u_levels.tag_buffer[1]`` among them although the netlist holds a flop of that name. A miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, is proved by ABC to be constant, and the same miter with one AND gate changed to OR is not. Sign-off's equiv passes the final netlist against the synthesis. On run 13's final database the 160 registers without a partner are ones that synthesis merged into others or removed (each quantizer lane's ``multiplicand``, for example), and every next state that differs lies in the joint choice's quantizer lane and trellis engine. The same result came from copies of that database with the 27 tie cells renamed, and with them joined back into one, so the tie cells that global placement splits are not the cause.", "serious", "None in the design. The row in the pending list starts with 'tool:', and the rtl check on the floorplan database (``make rtl-floorplan``) and equiv stand in.", "``make rtl-floorplan``, sign-off's equiv in run 13"
+   "L12", "The rtl check passes on the floorplan netlist of run 12's synthesis and fails on its global-placement netlist and every later one, with 2,451 of 18,811 next states and 47 of 782 SRAM inputs that differ and 160 registers of the RTL without a partner, every differing next state in the joint choice's quantizer lane and trellis engine. Removing buffers from the floorplan database, group by group, finds the cause: the one buffer that joins net ``reconstruct_start`` to net ``engine_observe_clear[2]``. The RTL's registers of those names have the same reset and next state, synthesis keeps one flip-flop for both, and when global placement removes the buffer the netlist keeps no net named ``engine_observe_clear[2]``. Removing that buffer alone gives the failure exactly; removing any other group of buffers does not.", "serious", "The final stage gives back each net name of the synthesis netlist that buffer removal dropped, at the net now on its first load pin past buffers, where that net has only a generated name (``flow/net_names.py``, ``flow/final.tcl``). Only names change. The rtl check passes on the global-placement and timing-repair databases so renamed, and on the final database of run 15.", "run 15: sign-off's rtl check on the floorplan database with buffers removed, and in the whole run"
    "V1", "The reconstruction unit bench preloaded the parked Cb residuals through the kit's fakeram model, which ORs each write into the stored word, so later separate-choice leaves read corrupted residuals (2,197 mismatches, 29 printed). The response bound was never involved.", "minor", "The bench holds its own bank with the macro's one-cycle read, and runs in CI with the other unit benches that pass.", "``tests/unit/run.sh`` (three seeds), seen to fail on a planted fault"
    "V2", "Surviving mutants: a Cb cost read early in ``tq_trellis``, a refused rate write landing later in ``tq_registers``, the leaf number's top bit, ``leaf_active`` in the sequencer's decision, ``two_across`` in ``tq_trellis``, ``countdown`` counting outside FORWARD, and ``consume`` ignoring an empty prediction buffer in ``tq_reconstruct``.", "minor", "Reset-set leaves whose Cb trellis ends last, and a read-back of every refused rate write, kill the first three. Proofs under stated input rules show the next two equivalent. ``countdown`` changes the engine's feed outputs while their valid is low, which no lane output shows, and ``consume`` differs only once a response breaks the 8-cycle bound, where the RTL is wrong too. Both stay listed.", "``+test=core_reset``, ``make formal``"
 

@@ -9,10 +9,12 @@ pins are on M9 over an M8 mesh, and every layer from M1 to M7 is obstructed
 over the whole die. The lane has one clock input, ``clk``, from which it gates
 its own AXI4-Lite clock, and two synchronous resets.
 
-The design is not signed off. The views are those of release 1.0, built by
-``make signoff`` from a clean checkout of commit d83446c (run 14), whose
-databases are run 13's byte for byte, so the figures of run 13 below are the
-release's. The open items are listed under Known limits.
+The design is signed off. The views are those of release 1.1, built by
+``make signoff`` from a clean checkout of commit 5ccbc79 (run 15), whose
+sign-off ended in SIGNOFF PASS. Its layout is that of runs 13 and 14, and
+only the net names of the netlist and the SPEF differ from release 1.0, so
+the figures of run 13 below are the release's. The limits of the views are
+listed under Known limits.
 
 Views
 =====
@@ -350,11 +352,6 @@ that fails are all failures.
 Known limits
 ============
 
-- The lane is not signed off. The whole sign-off runs of run 13 and of the
-  release run (run 14) pass every check but ``rtl``, which fails on every
-  netlist from global placement on and passes on the floorplan netlist, a
-  fault of the check, while ``equiv`` passes the final netlist against the
-  synthesis.
 - The SRAMs have only a typical view. Their timing carries a 10% derate
   instead of corner views, and their power is the specification's figure, so
   SRAM paths, the total power and the IR drop are estimates. The clock tree

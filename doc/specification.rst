@@ -993,6 +993,13 @@ Change history
        of 252.342 x 180.360 um, built to GDS by ``make signoff`` from a clean
        checkout (run 14), with its hand-off views. Its sign-off ended in
        SIGNOFF OPEN, so the release is not signed off: the rtl check fails on
-       every netlist from global placement on, a fault of the check, and
-       passes on the floorplan netlist, while equiv passes the final netlist
-       against the synthesis.
+       every netlist from global placement on, for want of a net name that
+       buffer removal dropped (found in run 15), and passes on the floorplan
+       netlist.
+   * - 1.1
+     - 5ccbc79
+     - The final stage gives back the net names of the synthesis netlist
+       that buffer removal dropped, and sign-off's rtl check passes on the
+       final netlist. The layout, the cells and the wires are release 1.0's.
+       Built by ``make signoff`` from a clean checkout (run 15), whose
+       sign-off ended in SIGNOFF PASS.

@@ -153,6 +153,16 @@ area after the stage, macros excluded.
      - 0
      - 128,182
      - 18,905
+   * - 15
+     - 8140173
+     - whole sign-off, release 1.1
+     - +10.5
+     - 0.00
+     - 6.1
+     - 0
+     - 0
+     - 128,182
+     - 18,905
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -172,6 +182,10 @@ given. Run 13 is run 12's ECO route taken through the new last session of the
 ECO stage to GDS, with sign-off's figures counted as for run 10.
 Run 14 is the release run of release 1.0: ``make signoff`` from a clean
 checkout of commit d83446c, whose databases equal run 13's byte for byte.
+Run 15 is the release run of release 1.1: ``make signoff`` from a clean
+checkout of commit 5ccbc79, whose layout is run 13's and whose final stage
+gives back the net names that sign-off's rtl check needs. It ended in
+SIGNOFF PASS.
 
 Records:
 
@@ -189,3 +203,4 @@ Records:
 * ``12-corrected-synthesis.rst``
 * ``13-flavour-swap-and-rtl-tool-fault.rst``
 * ``14-release-1.0.rst``
+* ``15-rtl-net-names-release-1.1.rst``

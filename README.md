@@ -9,22 +9,23 @@ with a mode and cost word, and returns the winner's reconstructed samples to
 the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 1.125 GHz with ten SRAM macros, built with two transform columns.
 
-![layout of release 1.0 (runs 13 and 14, the same database), cells coloured by unit, macros named](runs/13-final.png)
+![layout of releases 1.0 and 1.1 (runs 13 to 15, the same layout), cells coloured by unit, macros named](runs/13-final.png)
 
-**Release 1.0 is commit d83446c.** Its release run, run 14
-(`runs/14-release-1.0.rst`), is `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout: it built the two-column lane from the RTL to GDS with the
-`eco` stage, wrote the hand-off views, ran the whole `signoff run` and the
-project's own checks. Its databases equal run 13's byte for byte.
+**Release 1.1 is commit 5ccbc79, and it is signed off.** Its release run,
+run 15 (`runs/15-rtl-net-names-release-1.1.rst`), is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone, moved forward to 5ccbc79 before
+the stages that the new commits change: it built the two-column lane
+from the RTL to GDS with the `eco` stage, wrote the hand-off views, ran the
+whole `signoff run` and the project's own checks. The sign-off ended in
+SIGNOFF PASS, with every check passed in both modes at SS, TT and FF or not
+applicable, and nothing is left in a pending list.
 
-The design is **not signed off**. The release run's sign-off ended in
-SIGNOFF OPEN: every check passes in both modes at SS, TT and FF except `rtl`,
-which is listed in `signoff/pending` as a fault of the check. That check
-passes on the floorplan netlist of the synthesis and fails on every netlist
-from global placement on, although those netlists equal the floorplan
-netlist at every register, SRAM pin and output, and sign-off's `equiv` check
-passes the final netlist against the synthesis. `make rtl-floorplan` and
-`equiv` stand in for it.
+Release 1.1 differs from release 1.0 (commit d83446c, run 14) only in the
+final stage, which gives back the net names of the synthesis netlist that
+buffer removal dropped. Sign-off's `rtl` check needs one of them, and failed
+on release 1.0 for want of it (run 15 record, and the design review's row
+L12). The stages up to `eco.odb` are release 1.0's unchanged, and run 15's
+sign-off figures and layout picture equal run 14's.
 
 The outline is frozen with the RTL at two transform columns, as the
 specification gives it (Physical design, Outline): die 252.342 x 180.360 um
@@ -36,18 +37,18 @@ failing test.
 
 ## Targets and results
 
-Figures come from run 14, the release run of commit d83446c
-(`runs/14-release-1.0.rst`), whose whole sign-off run is recorded in
-`runs/signoff.csv`. Its databases are run 13's byte for byte
-(`runs/13-flavour-swap-and-rtl-tool-fault.rst`), and every sign-off figure is
-the same in both. Sign-off figures are its own, from its extraction, one mode
-and corner a session.
+Figures come from run 15, the release run of release 1.1 (commit 5ccbc79,
+`runs/15-rtl-net-names-release-1.1.rst`),
+whose whole sign-off run is recorded in `runs/signoff.csv`. Its layout is
+that of runs 13 and 14, and every sign-off figure is the same in all three.
+Sign-off figures are its own, from its extraction, one mode and corner a
+session.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +10.5 ps at SS, +97.0 ps at TT, +139.0 ps at FF | met |
 | AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst `axi_clk` path +185.6 ps at SS) | met |
-| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop` on the release database, run 14) | met |
+| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop` on the release database, run 15) | met |
 | hold | met at every corner, 8 ps uncertainty | sign-off: +8.2 ps at FF, +11.5 ps at TT and +14.0 ps at SS in `func`; +6.1 ps at FF in `shift` | met |
 | port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc, constrained and clocks checks pass, port skew 30.1 ps at SS; predictor outputs +45.2 ps of setup at SS | met |
 | modes | functional, and scan shift at 200 MHz | 16 chains of 1,156 and 1,157 flops, flushed on the final netlist; shift setup +2.54 ns, hold +6.1 ps | met |
@@ -58,7 +59,7 @@ and corner a session.
 | static IR drop | at most 3% per rail | 1.34% (8.5 mV) at SS, at 87.4 mW with the macros at their stated power, an estimate | met |
 | 16x16 latency | workload mean at most 1,470 cycles at two columns | 1,312 cycles, dense leaf 1,525 (bench); 745 and 1,029 at four columns | met |
 | size | the synthesis at two columns, first planned at about 50,000 cells | 122,094 synthesized cells, 128,182 placed with taps, cell area 18,905 um2 | replanned (specification, Size) |
-| function | bit-exact against the model | bench, coverage (99.3% of lines, 98.1% of branches), mutants, gate simulation of every run on both netlists and `equiv` pass; `rtl` passes on the floorplan netlist and fails on the final one, a fault of the check | open: pending (tool) |
+| function | bit-exact against the model | bench, coverage (99.3% of lines, 98.1% of branches), mutants, gate simulation of every run on both netlists, `equiv` and `rtl` pass (`rtl`: 76 of 57,299 compare points rest on random cycles) | met |
 
 ## Using the repository
 
@@ -80,9 +81,9 @@ pass (`tests/unit/run.sh`), synthesis, floorplan,
 power grid, placement and scan stitching, the floorplan and scan check, and
 `signoff run --early` on the placed database. CI places without timing
 (`GPL_TIMING_DRIVEN=0`), which checks the same constraints, macros, supplies
-and chains in two minutes instead of thirty. A rehearsal of `.ci/run` in a
-fresh clone of commit b78fd1e took 21 minutes on 4 threads, beside a layout
-run.
+and chains in two minutes instead of thirty. A rehearsal of `.ci/run` with an empty
+HOME in a fresh clone of commit 5ccbc79 passed in 16 minutes on 4 threads,
+beside a whole sign-off run.
 
     make formal
 
@@ -107,28 +108,20 @@ Their bad-input runs are `[[fault]]` entries of the sign-off configuration,
 so every whole run repeats them. Each stage logs its time and peak memory in
 `build/logs/times.txt`. Detailed routing runs on ROUTE_THREADS threads, 12
 unless set. Its memory follows the routed design rather than the thread count.
-In the release run (run 14) the layout took 77 minutes through global
+In release 1.0's run (run 14) the layout took 77 minutes through global
 routing on 8 threads (36 of them in timing-driven global placement), the
 detailed route 1 h 44 min at a 43.9 GB peak, the `eco` stage 2 h 00 min, of
 which the ECO route took 1 h 39 min at 45.3 GB, and final, GDS and the views
-10 minutes: 5.2 hours in all. The ECO route works over the whole die again.
+10 minutes: 5.2 hours in all. Release 1.1's run (run 15) made the same
+layout on a faster machine in 46 minutes through global routing, 61 for the
+detailed route and 1 h 32 min for the `eco` stage, at the same peaks. The ECO route works over the whole die again.
 It can rip up a net that no session touched and find no access point on one
 of its pins (DRT-1231); it then lists the pin and stops, and the stage routes
 again with that net's wires removed, up to three times. On this layout the
 first attempt stops so after 34 minutes every time. The machine has 31 GB of
 swap beside its 47 GB: never run two routes at once. A whole `signoff run`
-on 8 threads took 61 minutes in run 10 and 51 minutes in run 14, and the
-own checks after it 16 minutes.
-
-    make rtl-floorplan
-
-runs sign-off's `rtl` check on the floorplan database, whose netlist is the
-synthesis one, with `-D database=floorplan`. With sign-off's `equiv` check of
-the final netlist against the synthesis it stands in for the `rtl` check on
-the final netlist, which is listed in `signoff/pending` as a fault of the
-check. In the release build it passed, with 81 of 57,299 compare points
-resting on random runs, and named the pending row only in a note, since the
-row matches nothing there (run 14).
+on 8 threads took 61 minutes in run 10, 51 minutes in run 14 and 55 in run 15,
+and the own checks after it 16 to 24 minutes.
 
 | folder | contents |
 |---|---|
@@ -140,17 +133,17 @@ row matches nothing there (run 14).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off view scripts |
 | `scripts/` | floorplan and scan check, target check, trellis loop slack, Liberty check, layout picture |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and run records |
 
 ## Open items
 
-- The `rtl` check fails on every netlist from global placement on, with 2,451 of 18,811 next states and 47 SRAM inputs that differ and 160 registers of the RTL without a partner, and passes on the floorplan netlist of the same synthesis. A Yosys and ABC miter of the floorplan and global-placement netlists, cut at every register and SRAM by instance name, proves them equal, and sign-off's `equiv` passes the final netlist against the synthesis, so the row in `signoff/pending` starts with 'tool:'. `make rtl-floorplan` and `equiv` stand in for it (runs 13 and 14). Copies of the final database with the 27 tie cells that global placement splits renamed, or joined back into one, gave the same result, so those are not the cause. The registers without a partner are ones that synthesis merged into others or removed, and every differing next state lies in the joint choice's quantizer lane and trellis engine (run 14 record).
+- Sign-off's `rtl` check failed on every netlist from global placement on until run 15. On the floorplan database it fails exactly when the synthesis buffer that joins net `reconstruct_start` to net `engine_observe_clear[2]` is removed, as global placement removes it: synthesis merged those two registers into one flip-flop, and the name goes with the buffer. The final stage now gives back the names that buffer removal dropped (`flow/net_names.py`), and the check passes on the final database. The intermediate databases keep only the generated names, as in runs 12 to 14, where the check failed on each of them.
 - The last `eco` session swaps flavours only, on the extracted ECO route, and gives setup +10.5 ps at SS. The resizer needs an incremental global route, which takes the wires off the nets of every swapped cell, so the session writes its swaps on an untouched copy of its input database. The ECO route itself still costs about 12 ps of the other sessions' 10 ps margin, because they time the nets that they touch on the placement estimate.
 - The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. On run 12's layout its first attempt stops in iteration 2 on DRT-1231 at the same pin every time, after 34 minutes, and the second attempt takes 52 minutes. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
 - Scan links carry 3,023 of the 4,220 hold cells placed before routing. A link between two flops on different branches of the tree misses hold at FF by the derate on about 230 ps of insertion, and the chains are stitched by placement before the tree exists. Ordering each chain by clock branch after the tree is built would remove most of them; the scan flush and the scan-order view would then take the order from a later netlist.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
-- Release 1.0 (commit d83446c) is recorded by run 14, which was started in a fresh clone of b42d67f and resumed once, in the same clone moved to d83446c, from the last stage written; the commits between them change only documents. Its views equal those committed under `views/`. `make formal` is not part of `make signoff` and was not run on it.
+- Release 1.1 (commit 5ccbc79) is recorded by run 15, which was started in a fresh clone of 6a78fda and moved forward twice, to dd1c565 and 5ccbc79, before the stages that those commits change; its first detailed route was stopped once and started again from the global-route database. Release 1.0 (commit d83446c, run 14) has the same layout and did not pass the `rtl` check. `make formal` is not part of `make signoff` and was not run on either.
 - Synthesis varies by a few cells from run to run, so the frozen core size is kept in `flow/config.mk` (`FROZEN_CORE`).
 - Two mutants survive in the default draw and one in the draw of `--seed 2`, within the bars. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `leaf_active` in the sequencer's decision and `two_across` in `tq_trellis` are proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`). The kill of the early Cb cost mutant rests on 5 to 8 cycles of pass timing at two columns. Two mutants of the seed-2 draw in `tq_transform` (a dequantized value of exactly 32,767.5, and a pass-last flag taken a cycle early, which changes only timing) survive without a directed test.
 - The unit bench `tests/unit/tq_registers_tb.sv` checks outputs before the first reset edge, so it passes only from an all-zero start and is left out of `tests/unit/run.sh`.
