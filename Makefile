@@ -22,7 +22,7 @@ export SPINE_POSITION JOINT_POSITION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M5_STRAP_PITCH M5_STRAP_OFFSET MACRO_STRAP_PHASE
 export PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_SUPPLY_LAYER SLVT_LIMIT_PCT
 export SCAN_CHAINS CLOCK_MIN_LAYER CLOCK_WIRE_LAYER SRAM_CLOCK_LEAD_PS SRAM_CLOCK_REACH_UM
-export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_LOWEST ROUTE_ITERATIONS
+export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_LOWEST ROUTE_ITERATIONS RECOVERY_VT_ORDER
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 STAMPS = $(BUILD_DIR)/stamps
@@ -68,7 +68,10 @@ inputs.eco = $(BUILD_DIR)/detail_route.odb flow/eco.tcl flow/eco_extract.tcl flo
   scripts/spef_subset.py constraints/shift.sdc $(OPENROAD_COMMON)
 settings.eco = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(ROUTE_ITERATIONS)
-inputs.final = $(BUILD_DIR)/eco.odb $(BUILD_DIR)/net_names.txt flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
+inputs.power_recovery = $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_routed.spef flow/eco_power.tcl constraints/shift.sdc \
+  $(OPENROAD_COMMON)
+settings.power_recovery = $(VT_LIST) $(DONT_USE) $(RECOVERY_VT_ORDER) $(SLVT_LIMIT_PCT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+inputs.final = $(BUILD_DIR)/power_recovery.odb $(BUILD_DIR)/net_names.txt flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON)
 settings.final = $(VT_LIST)
 inputs.gds = $(BUILD_DIR)/final.def
 settings.gds = $(GDS_FILES) $(GDS_LEF_FILES)
@@ -92,7 +95,8 @@ $(STAMPS)/timing_repair.hash: $(BUILD_DIR)/scan_reorder.odb
 $(STAMPS)/global_route.hash: $(BUILD_DIR)/timing_repair.odb
 $(STAMPS)/detail_route.hash: $(BUILD_DIR)/global_route.odb
 $(STAMPS)/eco.hash: $(BUILD_DIR)/detail_route.odb
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/net_names.txt
+$(STAMPS)/power_recovery.hash: $(BUILD_DIR)/eco.odb
+$(STAMPS)/final.hash: $(BUILD_DIR)/power_recovery.odb $(BUILD_DIR)/net_names.txt
 $(STAMPS)/gds.hash: $(BUILD_DIR)/final.def
 
 define timed
@@ -180,6 +184,23 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	  test -s $(ECO_NO_ACCESS) || exit 1; done; exit 1')
 	$(call timed,eco_extract_routed,env ECO_INPUT=eco_routed $(ECO_EXTRACT))
 	$(call timed,eco_vt_swap,env CORNER=ss ECO_MODE=func ECO_REPAIR=vt_swap ECO_INPUT=eco_routed ECO_OUTPUT=eco $(ECO))
+$(BUILD_DIR)/eco_routed.spef: $(BUILD_DIR)/eco.odb
+
+# Power recovery on the ECO-routed layout: cells with setup slack to spare at SS move to slower
+# flavours. The cells that hold needs are found at FF in both modes first; afterwards hold is
+# checked at FF in both modes and leakage at TT. The kit's flavours of a cell differ only in their
+# implant layers, so every wire stays and the ECO route's SPEF times all of these sessions.
+POWER_RECOVERY = env ECO_SPEF=eco_routed $(OPENROAD) flow/eco_power.tcl
+$(BUILD_DIR)/power_recovery.odb: $(STAMPS)/power_recovery.hash
+	@rm -f $(BUILD_DIR)/eco_power_*.txt
+	$(call timed,power_limits_func,env CORNER=ff ECO_MODE=func ECO_POWER=limits ECO_INPUT=eco $(POWER_RECOVERY))
+	$(call timed,power_limits_shift,env CORNER=ff ECO_MODE=shift ECO_POWER=limits ECO_INPUT=eco $(POWER_RECOVERY))
+	$(call timed,power_swap,env CORNER=ss ECO_MODE=func ECO_POWER=swap ECO_INPUT=eco ECO_OUTPUT=power_recovery \
+	  $(POWER_RECOVERY))
+	$(call timed,power_check_func,env CORNER=ff ECO_MODE=func ECO_POWER=check ECO_INPUT=power_recovery $(POWER_RECOVERY))
+	$(call timed,power_check_shift,env CORNER=ff ECO_MODE=shift ECO_POWER=check ECO_INPUT=power_recovery $(POWER_RECOVERY))
+	$(call timed,power_check_typical,env CORNER=tt ECO_MODE=func ECO_POWER=check ECO_INPUT=power_recovery \
+	  $(POWER_RECOVERY))
 
 # The named nets of the synthesis netlist, each with a load pin, from which the final stage gives
 # back the names that buffer removal dropped.
@@ -338,6 +359,7 @@ clean:
 	  $(addprefix $(BUILD_DIR)/,clock_tree.odb scan_reorder.odb scan_reorder.v repair_setup.odb repair_hold.odb repair_shift.odb repair_resetup.odb) \
 	  $(addprefix $(BUILD_DIR)/,timing_repair.odb global_route.odb detail_route.odb) \
 	  $(addprefix $(BUILD_DIR)/,eco_setup.odb eco_hold.odb eco_shift.odb eco_resetup.odb eco_repair.odb eco_routed.odb eco.odb) \
+	  $(BUILD_DIR)/power_recovery.odb $(BUILD_DIR)/eco_power_*.txt \
 	  $(addprefix $(BUILD_DIR)/,detail_route.spef eco_setup.spef eco_hold.spef eco_shift.spef eco_resetup.spef eco_routed.spef) \
 	  $(BUILD_DIR)/eco_*_unwired.* \
 	  $(addprefix $(BUILD_DIR)/,final.odb final.def final.v final.spef final.gds klayout.lyt)

@@ -2,8 +2,10 @@ DESIGN_TOP = bromyard_tq
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # synthesis
-# the first flavour gives the flops, ties and clock buffers
-VT_LIST = LVT SLVT
+# The first flavour gives the flops, ties and clock buffers. RVT cells are timed in every session,
+# and the constraints name an RVT port driver, but only the power recovery after the route places
+# them: synthesis and the repairs close timing in LVT and SLVT, and DONT_USE bars RVT until then.
+VT_LIST = LVT SLVT RVT
 SLVT_LIMIT_PCT = 28
 ABC_DELAY_PS = 700
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later
@@ -60,6 +62,9 @@ HOLD_MARGIN = 10
 ROUTING_ADJUSTMENT = 0.3
 ROUTING_ADJUSTMENT_LOWEST = 0.5
 ROUTE_ITERATIONS = 64
+
+# power recovery on the routed layout, flavours from fast to slow
+RECOVERY_VT_ORDER = SLVT LVT RVT
 
 # layout streaming
 GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)

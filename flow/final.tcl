@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
-load_checkpoint eco
+load_checkpoint power_recovery
 
 # net names
 # Global placement and the repairs remove buffers, and a removed buffer takes one of its two

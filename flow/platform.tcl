@@ -5,16 +5,16 @@ set_thread_count $::env(THREADS)
 
 # layers, sites and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag [lsort -unique [concat [string map {VT ""} $::env(VT_LIST)] R]] {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+foreach vt $::env(VT_LIST) {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
 foreach name $macro_names {
   read_lef $platform/lef/$name.lef
 }
 
 # Liberty by corner
-# The RVT buffers only serve as the port driver that the constraints name. The SRAMs have one
-# typical view, which serves both corners.
+# The SRAMs have one typical view, which serves every corner. The kit ships the RVT FF library of
+# simple cells twice, with equal contents, so only the first is read.
 source $platform/liberty_suppressions.tcl
 # a timing session of its own loads only the corner named in CORNER
 set corners {ss ff}
@@ -26,11 +26,10 @@ foreach corner $corners {
   set kit_corner [string toupper $corner]
   foreach vt $::env(VT_LIST) {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $library_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib.gz]
+      read_liberty -corner $corner [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib.gz]] 0]
     }
     read_liberty -corner $corner [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_2*.lib]
   }
-  read_liberty -corner $corner [glob $library_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_2*.lib.gz]
   suppress_message STA 1140
   foreach name $macro_names {
     read_liberty -corner $corner $library_dir/$name.lib
