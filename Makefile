@@ -10,6 +10,13 @@ THREADS ?= 8
 # Detailed routing's memory follows the routed design rather than the thread count: run 09 ended
 # in 1 h 42 min on 12 threads at a peak of 43.3 GB.
 ROUTE_THREADS ?= 12
+# The router runs under jemalloc. It frees each batch of route workers, but glibc's allocator kept
+# the pages: run 16's detailed route still held 37.7 GB after its first iteration. Under jemalloc
+# the same route fell back to 8.0 GB between batches.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER = env LD_PRELOAD=$(ROUTE_MALLOC) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+# the loader only warns about a missing preload
+ROUTE_MALLOC_CHECK = @test -r $(ROUTE_MALLOC) || { echo "route allocator $(ROUTE_MALLOC) missing (Debian: libjemalloc2)"; exit 1; }
 FLOW_DIR = flow
 SDC_FILE = constraints/func.sdc
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -63,10 +70,10 @@ inputs.global_route = $(BUILD_DIR)/timing_repair.odb flow/global_route.tcl flow/
 settings.global_route = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
   $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(SETUP_MARGIN)
 inputs.detail_route = $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON)
-settings.detail_route = $(VT_LIST) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTE_ITERATIONS)
+settings.detail_route = $(VT_LIST) $(ROUTE_THREADS) $(ROUTE_MALLOC) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTE_ITERATIONS)
 inputs.eco = $(BUILD_DIR)/detail_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/reports.tcl \
   scripts/spef_subset.py constraints/shift.sdc $(OPENROAD_COMMON)
-settings.eco = $(VT_LIST) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
+settings.eco = $(VT_LIST) $(ROUTE_THREADS) $(ROUTE_MALLOC) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) \
   $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_LOWEST) $(ROUTE_ITERATIONS)
 inputs.power_recovery = $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_routed.spef flow/eco_power.tcl constraints/shift.sdc \
   $(OPENROAD_COMMON)
@@ -156,7 +163,8 @@ $(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route.hash
 	$(call timed,global_route,env CORNER=ss $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
-	$(call timed,detail_route,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl)
+	$(ROUTE_MALLOC_CHECK)
+	$(call timed,detail_route,$(ROUTER) flow/detail_route.tcl)
 
 # The routed layout is repaired in one corner and mode a session, each on the SPEF of the session
 # before it: setup and slew at SS, hold at FF in both modes, setup at SS again after the hold
@@ -165,10 +173,10 @@ $(BUILD_DIR)/detail_route.odb: $(STAMPS)/detail_route.hash
 # A last session at SS, on the extracted route, swaps flavours only and keeps every wire.
 ECO = $(OPENROAD) flow/eco.tcl
 ECO_EXTRACT = $(OPENROAD) flow/eco_extract.tcl
-ECO_ROUTE = env THREADS=$(ROUTE_THREADS) ECO_INPUT=eco_repair openroad -no_init -no_splash -threads $(ROUTE_THREADS) \
-  -exit flow/eco_route.tcl
+ECO_ROUTE = env ECO_INPUT=eco_repair $(ROUTER) flow/eco_route.tcl
 ECO_NO_ACCESS = $(BUILD_DIR)/reports/eco_route_no_access.txt
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
+	$(ROUTE_MALLOC_CHECK)
 	@rm -f $(ECO_NO_ACCESS)
 	$(call timed,eco_extract_route,env ECO_INPUT=detail_route $(ECO_EXTRACT))
 	$(call timed,eco_setup,env CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_INPUT=detail_route ECO_OUTPUT=eco_setup $(ECO))
