@@ -29,7 +29,7 @@ export SPINE_POSITION JOINT_POSITION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M5_STRAP_PITCH M5_STRAP_OFFSET MACRO_STRAP_PHASE
 export PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_SUPPLY_LAYER SLVT_LIMIT_PCT
 export SCAN_CHAINS CLOCK_MIN_LAYER CLOCK_WIRE_LAYER SRAM_CLOCK_LEAD_PS SRAM_CLOCK_REACH_UM
-export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_LOWEST ROUTE_ITERATIONS RECOVERY_VT_ORDER
+export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_LOWEST ROUTE_ITERATIONS ECO_ROUTE_AREA RECOVERY_VT_ORDER
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 STAMPS = $(BUILD_DIR)/stamps
@@ -193,6 +193,18 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call timed,eco_extract_routed,env ECO_INPUT=eco_routed $(ECO_EXTRACT))
 	$(call timed,eco_vt_swap,env CORNER=ss ECO_MODE=func ECO_REPAIR=vt_swap ECO_INPUT=eco_routed ECO_OUTPUT=eco $(ECO))
 $(BUILD_DIR)/eco_routed.spef: $(BUILD_DIR)/eco.odb
+
+# The ECO route by passes (run 17) stays out of the eco stage until its check passes. It reads
+# eco_repair.odb and writes eco_routed.odb in BUILD_DIR, so it is run on a copy of a build folder.
+ECO_ROUTE_PASSES = 12
+eco-route-local:
+	$(ROUTE_MALLOC_CHECK)
+	@rm -f $(BUILD_DIR)/reports/eco_route_*
+	$(call timed,eco_route_local,bash -c 'for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
+	  env ECO_PASS=$$pass ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local.tcl || exit 1; \
+	  test -e $(BUILD_DIR)/reports/eco_route_pending.txt || exit 0; done; \
+	  echo "eco_route: nets without wires after $(ECO_ROUTE_PASSES) passes"; exit 1')
+	$(call timed,eco_route_local_check,env ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local_check.tcl)
 
 # Power recovery on the ECO-routed layout: cells with setup slack to spare at SS move to slower
 # flavours. The cells that hold needs are found at FF in both modes first; afterwards hold is

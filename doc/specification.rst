@@ -991,6 +991,19 @@ stay within 3% per rail, 18.9 mV at the slow corner's 0.63 V. The macros are
 counted at 1.6, 1.0 and 0.6 mW per 256x128, 256x64 and 256x32 macro, 10.0 mW
 (about 16 mA) in all, and the cells at the workload's activity.
 
+Cell flavours
+-------------
+
+Synthesis and every repair up to the ECO route map to LVT and SLVT cells,
+with SLVT at most 28% of the cells, and the flip-flops, clock gates and clock
+buffers are LVT. After the ECO route, cells with setup slack to spare at the slow
+corner are moved one flavour slower (SLVT to LVT, LVT to RVT), keeping the
+repairs' 10 ps setup margin. Flip-flops, clock gates, hold cells and the clock
+tree keep their flavour. So do cells that load a net on a hold path with less
+than 15 ps of slack at the fast corner in either mode, because a slower cell's
+smaller input load speeds up its driver. The kit's flavours of a cell differ
+only in their implant layers, so the swaps leave every wire in place.
+
 Clock structure
 ---------------
 

@@ -62,6 +62,8 @@ HOLD_MARGIN = 10
 ROUTING_ADJUSTMENT = 0.3
 ROUTING_ADJUSTMENT_LOWEST = 0.5
 ROUTE_ITERATIONS = 64
+# ECO route by passes: the area that the windows of one pass's nets may cover, in um2
+ECO_ROUTE_AREA = 3000
 
 # power recovery on the routed layout, flavours from fast to slow
 RECOVERY_VT_ORDER = SLVT LVT RVT

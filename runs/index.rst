@@ -173,6 +173,16 @@ area after the stage, macros excluded.
      - 0
      - 128,182
      - 18,905
+   * - 17
+     - 8140173
+     - ECO route by passes, on run 16's repaired database
+     -
+     -
+     -
+     -
+     - 90
+     -
+     -
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -199,6 +209,9 @@ SIGNOFF PASS.
 Run 16 is release 1.1 built again to its final database, whose netlist equals
 run 15's, to measure its power by kind, unit, clock gate and hold cell; its
 figures are run 15's.
+Run 17 takes run 16's repaired database through the ECO route by passes,
+which routes only the nets without wires, and its check. Its DRC count is the
+check's markers on the new wires; the router itself ended every pass with none.
 
 Records:
 
@@ -218,3 +231,4 @@ Records:
 * ``14-release-1.0.rst``
 * ``15-rtl-net-names-release-1.1.rst``
 * ``16-release-1.1-power-breakdown.rst``
+* ``17-local-eco-route.rst``

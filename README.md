@@ -73,8 +73,10 @@ session.
 ## Using the repository
 
 The tools are those of the machine: Yosys (with read_slang), OpenROAD,
-KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and Pillow
-(`python3-pil`) for the layout picture. The project's sign-off is the machine's
+KLayout, Verilator, Icarus Verilog, Python 3 with pytest, Pillow
+(`python3-pil`) for the layout picture, and jemalloc (`libjemalloc2`), which
+the detailed and ECO routes preload; `make` stops before a route when it is
+missing. The project's sign-off is the machine's
 `signoff` command, which this repository needs and configures in
 `signoff/bromyard_tq.toml`. Only its SIGNOFF PASS is a sign-off.
 
