@@ -7,7 +7,8 @@ The plan was reviewed against the requirements before design work began
 to two transform columns was reviewed before it was built (C1 to C4). Layout
 findings are kept with them (L1 to L10), and so are the findings on the
 testbenches' own faults and on the mutants that they left (V1 and V2). The
-clock gating of release 1.2 was reviewed before its RTL (G1 to G6). Each row gives
+clock gating of release 1.2 was reviewed before its RTL (G1 to G6), and the
+other findings of release 1.2 follow the layout rows (L13 to L17, V3). Each row gives
 the failing case, its severity, the fix now in the specification and the
 interface specification, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -58,6 +59,12 @@ named by their ``+test`` argument.
    "G4", "The arrival queue shifts on a pop, so entries 0 and 1 load on pops too. With a gate enabled by the push alone, a pop without a push would leave entry 0 holding beat A, and the bank and the array would take A twice and never B.", "serious", "The queue becomes a circular buffer with write and read pointers, and each entry loads only on a push into it.", "``+test=workload``, ``+test=backpressure``, the residual unit bench"
    "G5", "The plan put a group gate 30 to 60 ps ahead of its registers at SS (measured 66 to 79 ps on the column gates, whose setup at SS is 47 to 94 ps against 19 to 25 ps for a flip-flop), and took the decision buffers' chip enables from the sequencer (they come from the trellis engines).", "minor", "The specification gives the measured figures.", "the specification"
    "G6", "A gated macro keeps its read data until its next access, where the ungated model made them unknown at the next edge. A unit that took read data a cycle late would then still pass every simulation.", "minor", "The project's SRAM models make the read data unknown one clock period after each read.", "every RTL simulation with the project's SRAM models"
+   "L13", "Scan links in release 1.1. The chains were stitched at placement, before the clock tree existed, so a link could join flip-flops on different branches of the tree, and such a link misses hold at FF by the derate on about 230 ps of insertion. Run 16 counted 3,794 hold cells on links across leaf clock nets, none on links within one, and 899 on functional paths.", "serious", "The ``scan_reorder`` stage orders each chain again on the built tree by clock branch, keeping the 16 balanced chains, their ``scan_out`` ends and the shift budget. The scan flush and the scan-order view take the order from ``scan_reorder.v``.", "run 18: hold cells by path (``make power-breakdown``), the scan flush"
+   "L14", "Flavours in release 1.1. The libraries held LVT and SLVT only, so every cell off the critical paths was LVT or SLVT: 3.69 mW of leakage at SS in run 16, 2.40 mW of it in the standard cells.", "minor", "The libraries hold RVT in every session, and the ``power_recovery`` stage after the ECO route moves cells with setup slack to spare one flavour slower (specification, Cell flavours).", "run 18: the ``power_recovery`` reports and sign-off in both modes"
+   "L15", "Route memory. Run 16's detailed route peaked at 42.5 GB and its ECO route at 45.0 GB on a machine of 47 GB without swap. The router frees each batch of route workers, but glibc's allocator kept the pages: on release 1.1's global route the first iteration held 29.8 GB at 30% of the workers, where under jemalloc the same route fell back to 8.0 GB.", "serious", "The route stages run under jemalloc, and the Makefile stops when the library is missing.", "run 18: peak memory of every stage"
+   "L16", "The ECO route works over the whole die for a few hundred changed nets (76 minutes in run 16), and its first attempt stops on DRT-1231 at the D pin of ``g_slot[7].g_lane[1].vector_low_value[6]``, a net that no repair session touched.", "serious", "The cause is a wire that the detailed route leaves cut into two collinear flush-ended pieces over a pin of its own net (run 17). The ECO route joins such pieces before it routes (run 19). A route of the changed nets alone, in passes with the wiring around them held, routes without DRT-1231 in a seventh of the memory, but its check finds corner-spacing markers against the held wires, so it stays out of the flow.", "run 17, run 19; the ECO route of run 18"
+   "L17", "The layout picture drew most of the die as other cells, because flat synthesis gave the cells generated names, so the data flow could not be read from it.", "minor", "Synthesis keeps each cell's instance path in its name (``flow/netlist_names.py``), and the picture gives every cell its unit by name, else by its connections.", "the layout picture of run 18"
+   "V3", "``tests/unit/tq_registers_tb.sv`` compared outputs before the first reset edge, so it failed on a correct design and was left out of CI.", "minor", "The bench checks outputs only after reset, and it runs in ``tests/unit/run.sh``.", "the unit benches in CI"
 
 The floorplan check runs in CI on the placed design. The model tests are in
 tests/model and the four-state simulation in tests/xcheck.

@@ -1110,3 +1110,11 @@ Change history
        final netlist. The layout, the cells and the wires are release 1.0's.
        Built by ``make signoff`` from a clean checkout (run 15), whose
        sign-off ended in SIGNOFF PASS.
+   * - 1.2
+     - eddc020
+     - Power and area recovery with the same function, outline and limits.
+       Every SRAM clock and five register groups are gated (Clock gating),
+       the scan chains are ordered again on the built clock tree, and after
+       the ECO route cells with setup slack to spare move to slower flavours,
+       RVT among them (Cell flavours). Built from a clean checkout (run 18),
+       whose sign-off ended in @@VERDICT18@@.

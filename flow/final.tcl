@@ -14,6 +14,7 @@ proc restore_net_names {file report} {
   set block [ord::get_db_block]
   set restored 0
   set kept 0
+  set ported 0
   set named 0
   set gone 0
   set stream [open $file r]
@@ -22,6 +23,12 @@ proc restore_net_names {file report} {
     lassign [split $line " "] name inst_name pin_name
     if {[$block findNet $name] ne "NULL"} {
       incr kept
+      continue
+    }
+    # A port's name stays with the port. Given to an inner net, it makes the written netlist drive
+    # the port twice, through its output buffer and from that net.
+    if {[$block findBTerm $name] ne "NULL"} {
+      incr ported
       continue
     }
     set inst [$block findInst $inst_name]
@@ -41,8 +48,8 @@ proc restore_net_names {file report} {
     incr restored
   }
   close $stream
-  set summary "net names: $restored given back, $kept kept, $named gone with a net that has another name,\
-    $gone without their load pin"
+  set summary "net names: $restored given back, $kept kept, $ported kept by their port,\
+    $named gone with a net that has another name, $gone without their load pin"
   puts $summary
   set out [open $report w]
   puts $out $summary

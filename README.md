@@ -9,32 +9,25 @@ with a mode and cost word, and returns the winner's reconstructed samples to
 the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 1.125 GHz with ten SRAM macros, built with two transform columns.
 
-![layout of releases 1.0 and 1.1 (runs 13 to 15, the same layout), cells coloured by unit, macros named](runs/13-final.png)
+![layout of release 1.2 (run 18), cells coloured by unit, macros named](runs/18-final.png)
 
-**Release 1.1 is commit 5ccbc79, and it is signed off.** Its release run,
-run 15 (`runs/15-rtl-net-names-release-1.1.rst`), is `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone, moved forward to 5ccbc79 before
-the stages that the new commits change: it built the two-column lane
-from the RTL to GDS with the `eco` stage, wrote the hand-off views, ran the
-whole `signoff run` and the project's own checks. The sign-off ended in
-SIGNOFF PASS, with every check passed in both modes at SS, TT and FF or not
-applicable, and nothing is left in a pending list.
-
-Release 1.1 differs from release 1.0 (commit d83446c, run 14) only in the
-final stage, which gives back the net names of the synthesis netlist that
-buffer removal dropped. Sign-off's `rtl` check needs one of them, and failed
-on release 1.0 for want of it (run 15 record, and the design review's row
-L12). The stages up to `eco.odb` are release 1.0's unchanged, and run 15's
-sign-off figures and layout picture equal run 14's.
-
-**Release 1.2 is in progress on main and is not signed off.** It takes power
-and area out of the same design with the same function, outline, limits and
-testbench: the SRAM macros' clocks and five register groups are gated
+**Release 1.2 is commit @@REL@@.** @@VERDICT@@ Its release run, run 18
+(`runs/18-release-1.2.rst`), built it in a fresh clone from the RTL to GDS
+with `make handoff`, and then ran the whole `signoff run --record` and the
+project's own checks, as `make signoff` does. Release 1.2 takes power and
+area out of release 1.1 with the same function, outline, limits and
+testbench: every SRAM macro's clock and five register groups are gated
 (specification, Clock gating, reviewed as G1 to G6 of the design review), the
-scan chains are ordered again on the built clock tree, and cell names keep
-their unit. Its layout has not been built yet, so every figure below is
-release 1.1's, and `signoff/pending` lists the power and cell-area goals of
-release 1.2 and the views that its layout run will rebuild.
+scan chains are ordered again on the built clock tree, cells with setup slack
+to spare move to slower flavours after the ECO route (specification, Cell
+flavours), and the routes run under jemalloc.
+
+@@BEFORE_AFTER@@
+
+Release 1.1 (commit 5ccbc79, run 15) was signed off and stays buildable from
+its commit. It differs from release 1.0 (commit d83446c, run 14) only in the
+final stage, which gives back the net names of the synthesis netlist that
+buffer removal dropped and that sign-off's `rtl` check needs.
 
 The outline is frozen with the RTL at two transform columns, as the
 specification gives it (Physical design, Outline): die 252.342 x 180.360 um
