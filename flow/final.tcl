@@ -55,6 +55,24 @@ proc restore_net_names {file report} {
   puts $out $summary
   close $out
 }
+# port nets
+# The repair in global placement can buffer a port's net and leave the port's name on the driver's
+# side (s_axi_wready in run 18). The written netlist then drives the port from that inner net as
+# well as from its output buffer, so the inner net takes another name.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set inner [$block findNet $name]
+  if {$net eq "NULL" || $inner eq "NULL" || $inner eq $net} continue
+  set suffix 0
+  while {[$block findNet ${name}_driver$suffix] ne "NULL"} {
+    incr suffix
+  }
+  $inner rename ${name}_driver$suffix
+  puts "port nets: $name keeps its port, the inner net of that name is now ${name}_driver$suffix"
+}
+
 restore_net_names $::env(BUILD_DIR)/net_names.txt $::env(BUILD_DIR)/reports/final_net_names.txt
 
 # fill
