@@ -154,12 +154,19 @@ if {![llength $predictor_inputs] || ![llength $predictor_outputs]} {
 }
 set faults {}
 set missing {}
+set port_worst {}
 foreach port $predictor_inputs {
   set paths [find_timing_paths -from $port -path_delay min_max -unconstrained]
   if {[llength $paths] != 2} {
     lappend missing [get_full_name $port]
   }
   lappend faults {*}[end_faults $paths]
+  foreach path $paths {
+    set key "inputs [$path min_max]"
+    if {![dict exists $port_worst $key] || [$path slack] < [lindex [dict get $port_worst $key] 0]} {
+      dict set port_worst $key [list [$path slack] [get_full_name [$path pin]]]
+    }
+  }
 }
 if {[llength $missing]} {
   fail "predictor inputs: [llength $missing] ports lack a setup or a hold path ([join [lrange $missing 0 2] {, }])"
@@ -172,6 +179,14 @@ foreach side {max min} {
     fail "predictor outputs $side: [llength $paths] of [llength $predictor_outputs] ports have a path"
   }
   report_faults "predictor outputs $side" [end_faults $paths]
+  if {[llength $paths]} {
+    dict set port_worst "outputs $side" [list [[lindex $paths 0] slack] [get_full_name [[lindex $paths 0] pin]]]
+  }
+}
+foreach key [lsort [dict keys $port_worst]] {
+  lassign $key direction side
+  lassign [dict get $port_worst $key] slack pin
+  puts "predictor $direction [expr {$side eq "max" ? "setup" : "hold"}]: worst slack [picoseconds $slack] ps at $pin"
 }
 lappend guarded {*}[get_fanout -from $predictor_inputs -flat -trace_arcs all]
 lappend guarded {*}[get_fanin -to $predictor_outputs -flat -trace_arcs all]
