@@ -194,14 +194,21 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call timed,eco_vt_swap,env CORNER=ss ECO_MODE=func ECO_REPAIR=vt_swap ECO_INPUT=eco_routed ECO_OUTPUT=eco $(ECO))
 $(BUILD_DIR)/eco_routed.spef: $(BUILD_DIR)/eco.odb
 
-# The ECO route by passes (run 17) stays out of the eco stage until its check passes. It reads
-# eco_repair.odb and writes eco_routed.odb in BUILD_DIR, so it is run on a copy of a build folder.
-ECO_ROUTE_PASSES = 12
+# The ECO route by passes (runs 17 and 19) stays out of the eco stage until its check passes. It
+# reads eco_repair.odb and writes eco_routed.odb in BUILD_DIR, so it is run on a copy of a build
+# folder. A pass that stops on a pin without access point runs once more with that pin's net held.
+ECO_ROUTE_PASSES = 24
+ECO_LOCAL_NO_ACCESS = $(BUILD_DIR)/reports/eco_route_local_no_access.txt
 eco-route-local:
 	$(ROUTE_MALLOC_CHECK)
-	@rm -f $(BUILD_DIR)/reports/eco_route_*
+	@mkdir -p $(LOGS)
+	@rm -f $(BUILD_DIR)/reports/eco_route_* $(LOGS)/eco_route_passes.txt
 	$(call timed,eco_route_local,bash -c 'for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
-	  env ECO_PASS=$$pass ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local.tcl || exit 1; \
+	  for attempt in 1 2; do \
+	    stops=$$(cat $(ECO_LOCAL_NO_ACCESS) 2>/dev/null | wc -l); \
+	    /usr/bin/time -a -o $(LOGS)/eco_route_passes.txt -f "pass $$pass attempt $$attempt %e s peak %M kB" \
+	      env ECO_PASS=$$pass ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local.tcl && break; \
+	    test $$attempt = 1 -a $$(cat $(ECO_LOCAL_NO_ACCESS) 2>/dev/null | wc -l) -gt $$stops || exit 1; done; \
 	  test -e $(BUILD_DIR)/reports/eco_route_pending.txt || exit 0; done; \
 	  echo "eco_route: nets without wires after $(ECO_ROUTE_PASSES) passes"; exit 1')
 	$(call timed,eco_route_local_check,env ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local_check.tcl)

@@ -1,8 +1,3 @@
-# The repair sessions have legalized their cells and routed the touched nets globally, so only
-# the nets without wires are drawn here, one group of them a pass. A pass routes its group in a
-# scratch copy of the database that keeps only the wiring and cells near the group, and copies
-# the new wires into a clean copy of its input. Every other wire stays as it was.
-
 # The route needs no timing, so only the database is read, without the libraries.
 set pass $::env(ECO_PASS)
 set input [expr {$pass > 1 ? "eco_routed" : $::env(ECO_INPUT)}]
@@ -17,68 +12,7 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set start [clock seconds]
 
-# wire shapes
-# The wire is decoded here, because the path iterator leaves out patches and some paths. Segments
-# get the default extension of half a width.
-proc wire_shapes {wire} {
-  set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while {[set op [$decoder next]] != 12} {
-    switch $op {
-      0 - 1 - 2 - 3 {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set previous {}
-      }
-      11 {
-        set width [[$decoder getRule] getWidth]
-      }
-      4 - 5 {
-        if {$op == 4} {
-          lassign [$decoder getPoint] x y
-          set extension [expr {$width / 2}]
-        } else {
-          lassign [$decoder getPoint_ext] x y extension
-        }
-        if {[llength $previous]} {
-          lassign $previous x0 y0 extension0
-          set half [expr {$width / 2}]
-          if {$y0 == $y} {
-            lassign [expr {$x0 <= $x ? [list $x0 $extension0 $x $extension] : [list $x $extension $x0 $extension0]}] xa ea xb eb
-            lappend shapes [list $layer [expr {$xa - $ea}] [expr {$y - $half}] [expr {$xb + $eb}] [expr {$y + $half}]]
-          } else {
-            lassign [expr {$y0 <= $y ? [list $y0 $extension0 $y $extension] : [list $y $extension $y0 $extension0]}] ya ea yb eb
-            lappend shapes [list $layer [expr {$x - $half}] [expr {$ya - $ea}] [expr {$x + $half}] [expr {$yb + $eb}]]
-          }
-        }
-        set previous [list $x $y $extension]
-      }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        lappend shapes [list $via $x $y]
-        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set width [$layer getWidth]
-        set previous [list $x $y [expr {$width / 2}]]
-      }
-      8 {
-        set index [$decoder getJunctionId]
-        lappend shapes [list $layer [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
-          [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc shape_box {shape} {
-  if {[llength $shape] == 3} {
-    lassign $shape via x y
-    return [list $x $y $x $y]
-  }
-  return [lrange $shape 1 4]
-}
+source $::env(FLOW_DIR)/eco_wires.tcl
 
 # bins of 1 um
 set bin [$block micronsToDbu 1.0]
@@ -118,11 +52,52 @@ proc net_boxes {net} {
   return $boxes
 }
 
+# wiring by bin
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  array unset touched
+  foreach shape [wire_shapes [$net getWire]] {
+    cover touched [shape_box $shape] 0
+  }
+  foreach key [array names touched] {
+    lappend occupants($key) $net
+  }
+}
+puts "eco: wiring of [array size occupants] bins read, [expr {[clock seconds] - $start}] s"
+
+# margins
+# The router repairs a marker in workers of 7 gcells that hold it, and there it may rip up and
+# route again every net of the marker, so a neighbour of a new wire can change up to a worker's
+# width away from it. New wires run within about 1 um of their nets' pins and guides. Every net
+# that comes within that reach and 1 um more is routed as an ordinary net, since the router checks
+# corner spacing and end of line against ordinary nets only, and the special wiring starts beyond.
+set grid [lsort -integer [[$block getGCellGrid] getGridX]]
+set worker [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
+set reach [expr {[$block micronsToDbu 1.0] + $worker}]
+set core_margin [expr {$reach + [$block micronsToDbu 1.0]}]
+set clearance [$block micronsToDbu 1.0]
+
+# A neighbour's footprint is its wiring and 1 um around, so that the router sees what lies next
+# to the wires it may move.
+proc footprint {net} {
+  global footprints clearance shape_bins
+  if {![dict exists $footprints $net]} {
+    array unset shape_bins
+    foreach shape [wire_shapes [$net getWire]] {
+      cover shape_bins [shape_box $shape] $clearance
+    }
+    dict set footprints $net [array names shape_bins]
+  }
+  return [dict get $footprints $net]
+}
+set footprints [dict create]
+
 # group
-# The nets without wires are taken from west to east until their windows cover ECO_ROUTE_AREA.
-# The router keeps the state of every worker of a batch until the batch ends, so its memory
-# follows the wiring held in the scratch copy, and a window over a third of the die took more
-# than 8 GB.
+# The nets without wires are taken from west to east until the window, their cores and the
+# footprints of every net in them, covers ECO_ROUTE_AREA. The router keeps the state of every
+# worker of a batch until the batch ends, so its memory follows the wiring in the scratch copy.
+# A neighbour larger than the whole window, such as a clock trunk, is held as special wiring
+# instead, and no changed wire may come within 1 um of it.
 set waiting {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -133,14 +108,37 @@ foreach net [$block getNets] {
     lappend waiting [list [expr {[$box xMin] + [$box xMax]}] $net]
   }
 }
-set margin [$block micronsToDbu 2.0]
 set limit [expr {int($::env(ECO_ROUTE_AREA))}]
 set group {}
+set neighbours [dict create]
+set large [dict create]
+array set core {}
+array set window {}
 foreach item [lsort -integer -index 0 $waiting] {
   set net [lindex $item 1]
   array unset candidate
   foreach box [net_boxes $net] {
-    cover candidate $box $margin
+    cover candidate $box $core_margin
+  }
+  set near [dict create]
+  foreach key [array names candidate] {
+    if {[info exists core($key)] || ![info exists occupants($key)]} continue
+    foreach other $occupants($key) {
+      if {![dict exists $neighbours $other] && ![dict exists $large $other]} {
+        dict set near $other 1
+      }
+    }
+  }
+  set wide {}
+  foreach other [dict keys $near] {
+    set keys [footprint $other]
+    if {[llength $keys] > $limit} {
+      lappend wide $other
+      continue
+    }
+    foreach key $keys {
+      set candidate($key) 1
+    }
   }
   set added 0
   foreach key [array names candidate] {
@@ -149,48 +147,92 @@ foreach item [lsort -integer -index 0 $waiting] {
     }
   }
   if {[llength $group] && [array size window] + $added > $limit} break
-  array set window [array get candidate]
+  foreach key [array names candidate] {
+    set window($key) 1
+  }
+  foreach box [net_boxes $net] {
+    cover core $box $core_margin
+  }
+  foreach other [dict keys $near] {
+    if {$other ni $wide} {
+      dict set neighbours $other 1
+    }
+  }
+  foreach other $wide {
+    dict set large $other 1
+  }
   lappend group $net
 }
-puts "eco: pass $pass on $input.odb, [llength $group] of [llength $waiting] nets without wires, window [array size window] um2"
+puts "eco: pass $pass on $input.odb, [llength $group] of [llength $waiting] nets without wires, core [array size core] um2,\
+  window [array size window] um2, [dict size $neighbours] neighbours routed with them, [dict size $large] large neighbours held"
+foreach net [dict keys $large] {
+  puts "eco: large neighbour held as special wiring: [$net getName], [llength [footprint $net]] um2"
+}
 if {![llength $group]} {
   write_db $::env(BUILD_DIR)/eco_routed.odb
   file delete $reports/eco_route_pending.txt
   exit
 }
 
-# A new wire must keep 1 um inside the window, so that it meets no wire that was left out.
-array set inner {}
-foreach net $group {
-  foreach box [net_boxes $net] {
-    cover inner $box [$block micronsToDbu 1.0]
+# A wire that the detailed route cut in two over a pin of its own net, one piece ending flush,
+# takes that pin into a repair worker that may hold none of its access points (DRT-1231). The
+# pass then stops and runs again with that net held.
+set no_access $reports/eco_route_local_no_access.txt
+if {[file exists $no_access]} {
+  set handle [open $no_access]
+  foreach pin [split [string trim [read $handle]] \n] {
+    regexp {^(.*)/([^/]+)$} $pin -> instance terminal
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      utl::error FLW 51 "$pin from $no_access is not in $input.odb"
+    }
+    set net [[$inst findITerm $terminal] getNet]
+    if {[dict exists $neighbours $net]} {
+      dict unset neighbours $net
+      dict set large $net 1
+      puts "eco: neighbour held as special wiring: [$net getName], $pin stopped a pass without access point"
+    }
   }
+  close $handle
 }
 
 # held wiring
-# Wiring in the window is held as special wiring, which the router takes as fixed and never rips
-# up. None of its pins then enters a worker as a pin of a routed net, as the pins of untouched
-# nets did with DRT-1231 when the whole die was routed again. The other nets without wires wait
-# for a later pass.
+# Wiring in the window that belongs to no neighbour is held as special wiring, which the router
+# takes as fixed and never rips up, and the other nets without wires wait for a later pass.
 set routed [dict create]
 foreach net $group {
   dict set routed $net 1
 }
-set holding [dict create]
+set before [dict create]
+foreach net [dict keys $neighbours] {
+  dict set before $net [list [wire_words [$net getWire]] [wire_shapes [$net getWire]]]
+}
+set touching [dict create]
+foreach key [array names window] {
+  if {[info exists occupants($key)]} {
+    foreach net $occupants($key) {
+      dict set touching $net 1
+    }
+  }
+}
 set held 0
+array set holding {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed $net]} continue
-  dict set holding $net 1
-  if {[$net getWire] ne "NULL"} {
+  if {[$net isSpecial] || [dict exists $routed $net] || [dict exists $neighbours $net]} continue
+  if {[$net getWire] ne "NULL" && [dict exists $touching $net]} {
     set swire NULL
     foreach shape [wire_shapes [$net getWire]] {
-      if {![inside window [shape_box $shape]]} continue
+      set box [shape_box $shape]
+      if {![inside window $box]} continue
       if {$swire eq "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
         incr held
       }
       odb::dbSBox_create $swire {*}$shape NONE
+      cover holding $box 0
     }
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   $net clearGuides
@@ -216,69 +258,133 @@ foreach iterm [$block getITerms] {
   $iterm clearPrefAccessPoints
 }
 set report $reports/eco_route_drc_$pass.rpt
-detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins]} {
+    error $message
+  }
+  set handle [open $no_access a]
+  foreach {line pin} $pins {
+    puts $handle $pin
+  }
+  close $handle
+  utl::error FLW 50 "pins without access point, listed in $no_access for the next attempt of pass $pass"
+}
+
+# changes
+# A neighbour counts as changed when its new wiring and its old one do not cover each other on
+# every layer, so a wire that the router only wrote again in other words stays as it was.
+set changes [dict create]
+foreach net [dict keys $neighbours] {
+  lassign [dict get $before $net] words shapes
+  if {[$net getWire] ne "NULL" && [wire_words [$net getWire]] eq $words} continue
+  set old [layer_boxes $shapes]
+  set new [expr {[$net getWire] eq "NULL" ? {} : [layer_boxes [wire_shapes [$net getWire]]]}]
+  set added [uncovered $new $old]
+  set removed [uncovered $old $new]
+  if {[llength $added] || [llength $removed]} {
+    dict set changes $net [list $added $removed]
+  }
+}
+foreach net $group {
+  if {[$net getWire] ne "NULL"} {
+    dict set changes $net [list [layer_boxes [wire_shapes [$net getWire]]] {}]
+  }
+}
 
 # markers
-# A net of the group with a marker left is routed again in the next pass. One that had a marker
-# in an earlier pass too frees the untouched nets of its markers: their wires are taken off, and
-# the next pass routes them with it, because a held wire over a pin of a new cell cannot be
-# routed round.
 set handle [open $report]
 set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} [read $handle]]
 close $handle
-set earlier [dict create]
-if {[file exists $reports/eco_route_deferred.txt]} {
-  set handle [open $reports/eco_route_deferred.txt]
-  foreach name [split [string trim [read $handle]] \n] {
-    dict set earlier $name 1
-  }
-  close $handle
-}
-set deferred [dict create]
-set released [dict create]
+set rejected [dict create]
+set untouched 0
 foreach {marker type sources} $markers {
-  set ours {}
-  set theirs {}
+  set ours 0
   foreach source [split $sources " "] {
+    if {![string match net:* $source]} continue
     set net [$block findNet [string range $source 4 end]]
-    if {![string match net:* $source] || $net eq "NULL"} continue
-    if {[dict exists $routed $net]} {
-      lappend ours $net
-    } elseif {[dict exists $holding $net]} {
-      lappend theirs $net
+    if {$net eq "NULL"} {
+      utl::error FLW 35 "a route marker names $source, which is not in the database, listed in $report"
+    }
+    if {[dict exists $changes $net] || [dict exists $routed $net]} {
+      dict set rejected $net "marker, $type"
+      set ours 1
     }
   }
-  if {![llength $ours]} {
-    utl::error FLW 35 "a route marker on no routed net ($sources), listed in $report"
+  if {!$ours} {
+    incr untouched
   }
-  foreach net $ours {
-    dict set deferred $net 1
-    if {[dict exists $earlier [$net getName]]} {
-      foreach other $theirs {
-        dict set released $other "$type with [$net getName]"
+}
+
+# A changed wire must keep 1 um inside the window and 1 um from held wiring, or it may meet
+# wiring that the scratch copy left out or that the router did not check it against.
+dict for {net change} $changes {
+  if {[dict exists $rejected $net]} continue
+  foreach box [lindex $change 0] {
+    lassign $box layer x1 y1 x2 y2
+    set grown [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+    if {![inside window $grown 1] || [inside holding $grown]} {
+      dict set rejected $net "changed on $layer at ([$block dbuToMicrons $x1] [$block dbuToMicrons $y1]) near held wiring"
+      break
+    }
+  }
+}
+
+# A neighbour whose change is rejected keeps its old wires. Every other change within 1 um of its
+# old or new wiring is then rejected too, since it was routed against wiring that will not be there.
+set pending [dict keys $rejected]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {![dict exists $neighbours $net] || ![dict exists $changes $net]} continue
+  array unset disturbed
+  lassign [dict get $changes $net] added removed
+  foreach box [concat $added $removed] {
+    cover disturbed [lrange $box 1 4] $clearance
+  }
+  dict for {other change} $changes {
+    if {[dict exists $rejected $other]} continue
+    foreach box [lindex $change 0] {
+      if {[inside disturbed [lrange $box 1 4]]} {
+        dict set rejected $other "next to [$net getName], set back"
+        lappend pending $other
+        break
       }
     }
   }
 }
-puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 3}] markers on [dict size $deferred] nets, [dict size $released] untouched nets freed, [expr {[clock seconds] - $start}] s"
-if {[dict size $deferred] == [llength $group] && ![dict size $released]} {
-  utl::error FLW 36 "every net of the pass has a route marker, listed in $report"
-}
-set handle [open $reports/eco_route_deferred.txt a]
-foreach net [dict keys $deferred] {
-  puts $handle [$net getName]
-}
-close $handle
+set deferred {}
+set rewired {}
 foreach net $group {
-  if {[dict exists $deferred $net]} continue
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 49 "[$net getName] has no route"
+  if {[dict exists $rejected $net] || [$net getWire] eq "NULL"} {
+    lappend deferred $net
   }
-  foreach shape [wire_shapes [$net getWire]] {
-    if {![inside inner [shape_box $shape] 1]} {
-      utl::error FLW 37 "[$net getName] is routed outside the held wiring at [shape_box $shape]"
+}
+dict for {net change} $changes {
+  if {[dict exists $neighbours $net]} {
+    if {[dict exists $rejected $net]} {
+      puts "eco: [$net getName] keeps its old wires: [dict get $rejected $net]"
+    } else {
+      lappend rewired $net
     }
   }
+}
+puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 3}] markers, $untouched of them on untouched nets only,\
+  [llength $deferred] nets left for the next pass, [llength $rewired] neighbours with new wires, [expr {[clock seconds] - $start}] s"
+set handle [open $reports/eco_route_deferred.txt a]
+foreach net $deferred {
+  set reason [expr {[dict exists $rejected $net] ? [dict get $rejected $net] : "no route"}]
+  puts $handle "$pass [$net getName] $reason"
+  puts "eco: [$net getName] left for the next pass: $reason"
+}
+close $handle
+if {[llength $deferred] == [llength $group]} {
+  utl::error FLW 36 "no net of the pass is routed clean, markers listed in $report"
 }
 
 # splice
@@ -369,9 +475,10 @@ proc same_wire {source copy} {
 set copy [odb::dbDatabase_create]
 odb::read_db $copy $::env(BUILD_DIR)/$input.odb
 set target [[$copy getChip] getBlock]
+set spliced 0
 set handle [open $reports/eco_route_nets.txt a]
 foreach net $group {
-  if {[dict exists $deferred $net]} continue
+  if {$net in $deferred} continue
   set destination [$target findNet [$net getName]]
   if {[$destination getWire] ne "NULL"} {
     utl::error FLW 45 "[$net getName] has wires in $input.odb"
@@ -381,21 +488,28 @@ foreach net $group {
     utl::error FLW 46 "[$net getName]: the copied wire differs from the routed one"
   }
   puts $handle [$net getName]
+  incr spliced
 }
 close $handle
-set handle [open $reports/eco_route_released.txt a]
-dict for {net reason} $released {
+
+# Each neighbour with new wires is listed with the pass, for the check.
+set handle [open $reports/eco_route_rerouted.txt a]
+foreach net $rewired {
   set destination [$target findNet [$net getName]]
-  if {[$destination getWire] ne "NULL"} {
-    odb::dbWire_destroy [$destination getWire]
+  odb::dbWire_destroy [$destination getWire]
+  copy_wire [$net getWire] $destination
+  if {![same_wire [$net getWire] [$destination getWire]]} {
+    utl::error FLW 46 "[$net getName]: the copied wire differs from the routed one"
   }
-  puts $handle [$net getName]
-  puts "eco: wires of [$net getName] taken off for a marker, $reason"
+  lassign [dict get $changes $net] added removed
+  puts $handle "$pass [$net getName]"
+  puts "eco: [$net getName] routed again, [llength $added] boxes added and [llength $removed] taken off"
 }
 close $handle
 odb::write_db $copy $::env(BUILD_DIR)/eco_routed.odb
-set left [expr {[llength $waiting] - [llength $group] + [dict size $deferred] + [dict size $released]}]
-puts "eco: [expr {[llength $group] - [dict size $deferred]}] nets spliced into eco_routed.odb, $left nets left, [expr {[clock seconds] - $start}] s"
+set left [expr {[llength $waiting] - $spliced}]
+puts "eco: $spliced nets spliced into eco_routed.odb with [llength $rewired] neighbours, $left nets left,\
+  [expr {[clock seconds] - $start}] s"
 if {$left} {
   set handle [open $reports/eco_route_pending.txt w]
   puts $handle $left

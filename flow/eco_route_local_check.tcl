@@ -1,9 +1,11 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
 
 # The routed database is held to the input of the route: every net that had wires keeps them
-# word for word, every net without wires has them now, and the router's own checker finds no
-# marker on a routed net with every other net in place.
+# word for word unless the route lists it as routed again beside a new wire, every net without
+# wires has them now, every net with new wires joins all of its pins, and the router's own
+# checker finds no marker on a net with new wires with every other net in place.
 load_checkpoint eco_routed
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -15,13 +17,11 @@ odb::read_db $reference $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 set input [[$reference getChip] getBlock]
 
 # wires
-# The route takes the wires off an untouched net only where a new net could not be routed round
-# them, and lists it.
-set freed [dict create]
-if {[file exists $reports/eco_route_released.txt]} {
-  set handle [open $reports/eco_route_released.txt]
-  foreach name [split [string trim [read $handle]] \n] {
-    dict set freed $name 1
+set listed [dict create]
+if {[file exists $reports/eco_route_rerouted.txt]} {
+  set handle [open $reports/eco_route_rerouted.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set listed [lindex $line 1] [lindex $line 0]
   }
   close $handle
 }
@@ -45,30 +45,22 @@ foreach before [$input getNets] {
     }
     continue
   }
-  if {[dict exists $freed [$net getName]]} {
-    if {$new eq "NULL"} {
-      lappend missing [$net getName]
-    } else {
-      lappend rerouted [$net getName]
-      lappend routed $net
-    }
-    continue
-  }
   set same [expr {$new ne "NULL" && [$old length] == [$new length]}]
   for {set i 0} {$same && $i < [$old length]} {incr i} {
     set same [expr {[$old getOpcode $i] == [$new getOpcode $i] && [$old getData $i] == [$new getData $i]}]
   }
   if {$same} {
     incr kept
+  } elseif {$new eq "NULL"} {
+    lappend missing [$net getName]
+  } elseif {[dict exists $listed [$net getName]]} {
+    lappend rerouted $net
   } else {
     lappend changed [$net getName]
   }
 }
-puts "eco check: $kept nets keep their wires, [llength $changed] changed, [llength $routed] routed, [llength $rerouted] of them\
-  freed for a marker, [llength $missing] without wires"
-foreach name $rerouted {
-  puts "eco check: routed again, freed for a marker: $name"
-}
+puts "eco check: $kept nets keep their wires, [llength $changed] changed unlisted, [llength $routed] routed,\
+  [llength $rerouted] untouched nets routed again, [llength $missing] without wires"
 foreach name [lrange $changed 0 19] {
   puts "eco check: wires changed on $name"
 }
@@ -76,15 +68,27 @@ foreach name [lrange $missing 0 19] {
   puts "eco check: no wires on $name"
 }
 
+# connectivity
+set open {}
+foreach net [concat $routed $rerouted] {
+  set pieces [net_pieces $net]
+  if {$pieces != 1} {
+    lappend open [$net getName]
+    puts "eco check: [$net getName] is in $pieces pieces"
+  }
+}
+puts "eco check: [expr {[llength $routed] + [llength $rerouted] - [llength $open]}] nets with new wires join all their pins,\
+  [llength $open] do not, [expr {[clock seconds] - $start}] s"
+
 # markers
 # The checker runs in tiles of 20 um, since its memory grows much faster than the area of its
-# box, and only over the tiles within 1 um of a point of a new wire. A marker that straddles two tiles is
-# counted once.
+# box, and only over the tiles within 1 um of a point of a new wire. A marker that straddles two
+# tiles is counted once.
 set tile [$block micronsToDbu 20.0]
 set margin [$block micronsToDbu 1.0]
 set tiles [dict create]
 set names [dict create]
-foreach net $routed {
+foreach net [concat $routed $rerouted] {
   dict set names [$net getName] 1
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -113,23 +117,41 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     dict set markers "$type\n$sources\n$box" 1
   }
 }
+set again [dict create]
+foreach net $rerouted {
+  dict set again [$net getName] 1
+}
 set handle [open $report a]
 set on_routed 0
+set on_rerouted 0
+set types [dict create]
 foreach marker [dict keys $markers] {
   lassign [split $marker \n] type sources box
   set hit 0
+  set neighbour 0
   foreach source [split $sources " "] {
-    if {[string match net:* $source] && [dict exists $names [string range $source 4 end]]} {
+    set name [string range $source 4 end]
+    if {[string match net:* $source] && [dict exists $names $name]} {
       set hit 1
+      set neighbour [expr {$neighbour || [dict exists $again $name]}]
     }
   }
   incr on_routed $hit
-  puts $handle "violation type: $type\n\tsrcs: $sources\n\t$box\n\troutecheck: [expr {$hit ? "routed net" : "untouched nets"}]"
+  incr on_rerouted $neighbour
+  if {$hit} {
+    dict incr types $type
+  }
+  puts $handle "violation type: $type\n\tsrcs: $sources\n\t$box\n\troutecheck: [expr {$hit ? "net with new wires" : "untouched nets"}]"
 }
 close $handle
 file delete $tile_report
-puts "eco check: [dict size $tiles] tiles of 20 um, [dict size $markers] markers, $on_routed on routed nets, [expr {[clock seconds] - $start}] s"
+puts "eco check: [dict size $tiles] tiles of 20 um, [dict size $markers] markers, $on_routed on nets with new wires\
+  ($on_rerouted on untouched nets routed again), [expr {[clock seconds] - $start}] s"
+dict for {type count} $types {
+  puts "eco check: $count $type on nets with new wires"
+}
 
-if {[llength $changed] || [llength $missing] || $on_routed} {
-  utl::error FLW 48 "[llength $changed] nets with changed wires, [llength $missing] without wires, $on_routed markers on routed nets (listed in $report)"
+if {[llength $changed] || [llength $missing] || [llength $open] || $on_routed} {
+  utl::error FLW 48 "[llength $changed] nets with unlisted changes, [llength $missing] without wires, [llength $open] in pieces,\
+    $on_routed markers on nets with new wires (listed in $report)"
 }
