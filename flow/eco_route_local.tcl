@@ -69,13 +69,27 @@ puts "eco: wiring of [array size occupants] bins read, [expr {[clock seconds] - 
 # The router repairs a marker in workers of 7 gcells that hold it, and there it may rip up and
 # route again every net of the marker, so a neighbour of a new wire can change up to a worker's
 # width away from it. New wires run within about 1 um of their nets' pins and guides. Every net
-# that comes within that reach and 1 um more is routed as an ordinary net, since the router checks
-# corner spacing and end of line against ordinary nets only, and the special wiring starts beyond.
+# within that reach and 1 um more is routed as an ordinary net, since the router checks corner
+# spacing and end of line against ordinary nets only, and the special wiring starts beyond. Most
+# repairs stay close, so a net starts with a reach of 1 um, and each pass that leaves it for the
+# next doubles its reach, up to a worker's width.
 set grid [lsort -integer [[$block getGCellGrid] getGridX]]
 set worker [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
-set reach [expr {[$block micronsToDbu 1.0] + $worker}]
-set core_margin [expr {$reach + [$block micronsToDbu 1.0]}]
 set clearance [$block micronsToDbu 1.0]
+set attempts [dict create]
+if {[file exists $reports/eco_route_deferred.txt]} {
+  set handle [open $reports/eco_route_deferred.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    regexp {^\S+ (\S+)} $line -> name
+    dict incr attempts $name
+  }
+  close $handle
+}
+proc core_margin {net} {
+  global attempts worker clearance
+  set tries [expr {[dict exists $attempts [$net getName]] ? [dict get $attempts [$net getName]] : 0}]
+  return [expr {2 * $clearance + min($worker, $clearance << $tries)}]
+}
 
 # A neighbour's footprint is its wiring and 1 um around, so that the router sees what lies next
 # to the wires it may move.
@@ -117,8 +131,9 @@ array set window {}
 foreach item [lsort -integer -index 0 $waiting] {
   set net [lindex $item 1]
   array unset candidate
+  set margin [core_margin $net]
   foreach box [net_boxes $net] {
-    cover candidate $box $core_margin
+    cover candidate $box $margin
   }
   set near [dict create]
   foreach key [array names candidate] {
@@ -151,7 +166,7 @@ foreach item [lsort -integer -index 0 $waiting] {
     set window($key) 1
   }
   foreach box [net_boxes $net] {
-    cover core $box $core_margin
+    cover core $box $margin
   }
   foreach other [dict keys $near] {
     if {$other ni $wide} {
@@ -197,8 +212,9 @@ if {[file exists $no_access]} {
 }
 
 # held wiring
-# Wiring in the window that belongs to no neighbour is held as special wiring, which the router
-# takes as fixed and never rips up, and the other nets without wires wait for a later pass.
+# A net whose wiring lies wholly in the window is routed as an ordinary net too. The wiring in the
+# window of the other nets is held as special wiring, which the router takes as fixed and never
+# rips up, and the other nets without wires wait for a later pass.
 set routed [dict create]
 foreach net $group {
   dict set routed $net 1
@@ -216,12 +232,26 @@ foreach key [array names window] {
   }
 }
 set held 0
+set enclosed 0
 array set holding {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed $net] || [dict exists $neighbours $net]} continue
   if {[$net getWire] ne "NULL" && [dict exists $touching $net]} {
+    set shapes [wire_shapes [$net getWire]]
+    set whole [expr {![dict exists $large $net]}]
+    foreach shape $shapes {
+      if {$whole && ![inside window [shape_box $shape] 1]} {
+        set whole 0
+      }
+    }
+    if {$whole} {
+      dict set neighbours $net 1
+      dict set before $net [list [wire_words [$net getWire]] $shapes]
+      incr enclosed
+      continue
+    }
     set swire NULL
-    foreach shape [wire_shapes [$net getWire]] {
+    foreach shape $shapes {
       set box [shape_box $shape]
       if {![inside window $box]} continue
       if {$swire eq "NULL"} {
@@ -247,7 +277,8 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr dropped
 }
-puts "eco: $held nets held, $dropped cells left out, [expr {[clock seconds] - $start}] s"
+puts "eco: $enclosed more nets inside the window routed as ordinary nets, $held nets held, $dropped cells left out,\
+  [expr {[clock seconds] - $start}] s"
 
 # route
 # The detailed route left its access points in the database, and the router crashes when it

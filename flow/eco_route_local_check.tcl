@@ -21,7 +21,8 @@ set listed [dict create]
 if {[file exists $reports/eco_route_rerouted.txt]} {
   set handle [open $reports/eco_route_rerouted.txt]
   foreach line [split [string trim [read $handle]] \n] {
-    dict set listed [lindex $line 1] [lindex $line 0]
+    regexp {^(\S+) (\S+)$} $line -> pass name
+    dict set listed $name $pass
   }
   close $handle
 }
