@@ -37,7 +37,7 @@ LOGS = $(BUILD_DIR)/logs
 OPENROAD_COMMON = flow/platform.tcl flow/checks.tcl $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts route eco final check-floorplan early ci signoff clean FORCE \
-  scan-flush xcheck-final trellis-loop targets formal power-breakdown
+  scan-flush xcheck-final trellis-loop targets formal power-breakdown eco-route-local eco-route-local-check
 all: place
 
 # inputs and settings of each stage
@@ -211,6 +211,11 @@ eco-route-local:
 	    test $$attempt = 1 -a $$(cat $(ECO_LOCAL_NO_ACCESS) 2>/dev/null | wc -l) -gt $$stops || exit 1; done; \
 	  test -e $(BUILD_DIR)/reports/eco_route_pending.txt || exit 0; done; \
 	  echo "eco_route: nets without wires after $(ECO_ROUTE_PASSES) passes"; exit 1')
+	$(MAKE) --no-print-directory eco-route-local-check
+
+# the check alone, on the eco_routed.odb that the passes left
+eco-route-local-check:
+	$(ROUTE_MALLOC_CHECK)
 	$(call timed,eco_route_local_check,env ECO_INPUT=eco_repair $(ROUTER) flow/eco_route_local_check.tcl)
 
 # Power recovery on the ECO-routed layout: cells with setup slack to spare at SS move to slower

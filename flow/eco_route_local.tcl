@@ -91,27 +91,13 @@ proc core_margin {net} {
   return [expr {2 * $clearance + min($worker, $clearance << $tries)}]
 }
 
-# A neighbour's footprint is its wiring and 1 um around, so that the router sees what lies next
-# to the wires it may move.
-proc footprint {net} {
-  global footprints clearance shape_bins
-  if {![dict exists $footprints $net]} {
-    array unset shape_bins
-    foreach shape [wire_shapes [$net getWire]] {
-      cover shape_bins [shape_box $shape] $clearance
-    }
-    dict set footprints $net [array names shape_bins]
-  }
-  return [dict get $footprints $net]
-}
-set footprints [dict create]
-
 # group
-# The nets without wires are taken from west to east until the window, their cores and the
-# footprints of every net in them, covers ECO_ROUTE_AREA. The router keeps the state of every
-# worker of a batch until the batch ends, so its memory follows the wiring in the scratch copy.
-# A neighbour larger than the whole window, such as a clock trunk, is held as special wiring
-# instead, and no changed wire may come within 1 um of it.
+# The nets without wires are taken from west to east until their windows, the cores and 1 um
+# around, cover ECO_ROUTE_AREA. The router keeps the state of every worker of a batch until the
+# batch ends, so its memory follows the wiring and cells in the scratch copy. Every net with
+# wiring in a core is kept whole, with the cells of all its pins, since the router takes a net
+# with an open for a fault of its own (DRT-0206). Beyond the window it meets nothing else there,
+# so it has nothing to repair.
 set waiting {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -130,30 +116,10 @@ array set core {}
 array set window {}
 foreach item [lsort -integer -index 0 $waiting] {
   set net [lindex $item 1]
-  array unset candidate
   set margin [core_margin $net]
+  array unset candidate
   foreach box [net_boxes $net] {
-    cover candidate $box $margin
-  }
-  set near [dict create]
-  foreach key [array names candidate] {
-    if {[info exists core($key)] || ![info exists occupants($key)]} continue
-    foreach other $occupants($key) {
-      if {![dict exists $neighbours $other] && ![dict exists $large $other]} {
-        dict set near $other 1
-      }
-    }
-  }
-  set wide {}
-  foreach other [dict keys $near] {
-    set keys [footprint $other]
-    if {[llength $keys] > $limit} {
-      lappend wide $other
-      continue
-    }
-    foreach key $keys {
-      set candidate($key) 1
-    }
+    cover candidate $box [expr {$margin + $clearance}]
   }
   set added 0
   foreach key [array names candidate] {
@@ -162,27 +128,23 @@ foreach item [lsort -integer -index 0 $waiting] {
     }
   }
   if {[llength $group] && [array size window] + $added > $limit} break
-  foreach key [array names candidate] {
-    set window($key) 1
-  }
+  array set window [array get candidate]
+  array unset candidate
   foreach box [net_boxes $net] {
-    cover core $box $margin
+    cover candidate $box $margin
   }
-  foreach other [dict keys $near] {
-    if {$other ni $wide} {
+  foreach key [array names candidate] {
+    if {[info exists core($key)]} continue
+    set core($key) 1
+    if {![info exists occupants($key)]} continue
+    foreach other $occupants($key) {
       dict set neighbours $other 1
     }
-  }
-  foreach other $wide {
-    dict set large $other 1
   }
   lappend group $net
 }
 puts "eco: pass $pass on $input.odb, [llength $group] of [llength $waiting] nets without wires, core [array size core] um2,\
-  window [array size window] um2, [dict size $neighbours] neighbours routed with them, [dict size $large] large neighbours held"
-foreach net [dict keys $large] {
-  puts "eco: large neighbour held as special wiring: [$net getName], [llength [footprint $net]] um2"
-}
+  window [array size window] um2, [dict size $neighbours] neighbours routed with them"
 if {![llength $group]} {
   write_db $::env(BUILD_DIR)/eco_routed.odb
   file delete $reports/eco_route_pending.txt
@@ -270,10 +232,17 @@ foreach net [$block getNets] {
 }
 
 # cells away from the window
+set kept [dict create]
+foreach net [dict keys $neighbours] {
+  foreach iterm [$net getITerms] {
+    dict set kept [$iterm getInst] 1
+  }
+}
 set dropped 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] || [inside window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+  if {[[$inst getMaster] isBlock] || [dict exists $kept $inst]
+      || [inside window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
   odb::dbInst_destroy $inst
   incr dropped
 }
