@@ -183,6 +183,16 @@ area after the stage, macros excluded.
      - 90
      -
      -
+   * - 19
+     - b41cb8f
+     - ECO route by passes with the neighbours routed, first pass, on release 1.2's repaired database
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -212,6 +222,10 @@ figures are run 15's.
 Run 17 takes run 16's repaired database through the ECO route by passes,
 which routes only the nets without wires, and its check. Its DRC count is the
 check's markers on the new wires; the router itself ended every pass with none.
+Run 19 takes release 1.2's repaired database through the ECO route by passes
+with each group's neighbours routed as ordinary nets. It was stopped after its
+first pass, which routed 19 of the 384 nets without wires, and its DRC count
+is the check's markers on the 21 nets with new wires.
 
 Records:
 
@@ -232,3 +246,4 @@ Records:
 * ``15-rtl-net-names-release-1.1.rst``
 * ``16-release-1.1-power-breakdown.rst``
 * ``17-local-eco-route.rst``
+* ``19-eco-route-window.rst``
