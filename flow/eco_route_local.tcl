@@ -111,7 +111,6 @@ foreach net [$block getNets] {
 set limit [expr {int($::env(ECO_ROUTE_AREA))}]
 set group {}
 set neighbours [dict create]
-set large [dict create]
 array set core {}
 array set window {}
 foreach item [lsort -integer -index 0 $waiting] {
@@ -155,6 +154,7 @@ if {![llength $group]} {
 # takes that pin into a repair worker that may hold none of its access points (DRT-1231). The
 # pass then stops and runs again with that net held.
 set no_access $reports/eco_route_local_no_access.txt
+set stopped [dict create]
 if {[file exists $no_access]} {
   set handle [open $no_access]
   foreach pin [split [string trim [read $handle]] \n] {
@@ -166,7 +166,7 @@ if {[file exists $no_access]} {
     set net [[$inst findITerm $terminal] getNet]
     if {[dict exists $neighbours $net]} {
       dict unset neighbours $net
-      dict set large $net 1
+      dict set stopped $net 1
       puts "eco: neighbour held as special wiring: [$net getName], $pin stopped a pass without access point"
     }
   }
@@ -200,7 +200,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed $net] || [dict exists $neighbours $net]} continue
   if {[$net getWire] ne "NULL" && [dict exists $touching $net]} {
     set shapes [wire_shapes [$net getWire]]
-    set whole [expr {![dict exists $large $net]}]
+    set whole [expr {![dict exists $stopped $net]}]
     foreach shape $shapes {
       if {$whole && ![inside window [shape_box $shape] 1]} {
         set whole 0
