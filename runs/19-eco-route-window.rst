@@ -4,12 +4,14 @@ Run 19: the ECO route by passes with its neighbourhood routed
 Run 19 takes release 1.2's repaired database (``eco_repair.odb`` of the
 release build at commit 77ee739, 384 nets without wires) through the ECO
 route by passes of commit f468f53 and its check, in a build folder that held
-only a copy of that database. The passes ran as ``make eco-route-local`` with
-``ROUTE_THREADS=3`` and ``ECO_ROUTE_AREA=2500``, pinned to three cores, under
-jemalloc, in a memory group held at 8 GB, while the release build ran its own
-whole-die ECO route of the same database on 12 threads. The check ran after
-them as ``make eco-route-local-check`` with the same settings. No other stage
-was run.
+only a copy of that database. The first passes ran as ``make
+eco-route-local`` with ``ROUTE_THREADS=3`` and ``ECO_ROUTE_AREA=2500``, pinned
+to three cores, under jemalloc, in a memory group held at 8 GB, while the
+release build ran its own whole-die ECO route of the same database on 12
+threads. After the memory group stopped pass 2, the passes went on by hand
+from pass 1's database with the Makefile's settings and
+``ECO_ROUTE_AREA=1200``. The check ran as ``make eco-route-local-check`` with
+the same settings. No other stage was run.
 
 Cause and fix
 -------------
@@ -55,13 +57,16 @@ nets in a window of 5,770 um2, and its 17,435 neighbours took that pass past
 The route
 ---------
 
-====  ======  =======  ======  ======  ==========  ==========  =======  ======
-pass  group   waiting  core    window  neighbours  markers     time     peak
-                       (um2)   (um2)               at the end  (s)      (MB)
-====  ======  =======  ======  ======  ==========  ==========  =======  ======
-1     26      384      2,072   2,426   3,860       3           1,016    7,930
-2     36      365      2,068   2,468   5,210       killed      173      8,222
-====  ======  =======  ======  ======  ==========  ==========  =======  ======
+====  ======  ======  =======  ======  ==========  ==========  ========  =====  ======
+pass  window  group   spliced  window  neighbours  neighbours  markers   time   peak
+      limit                    (um2)               with new    at the    (s)    (MB)
+                                                   wires       end
+====  ======  ======  =======  ======  ==========  ==========  ========  =====  ======
+1     2,500   26      19       2,426   3,860       2           3         1,016  7,930
+2     2,500   36      stopped  2,468   5,210                             173    8,222
+2     1,200   11      4        1,151   2,449       0           1         819    6,002
+3     1,200   4       0        352     1,216       0           2         683    4,618
+====  ======  ======  =======  ======  ==========  ==========  ========  =====  ======
 
 Pass 1 spliced 19 of its 26 nets, with 2 neighbours routed again::
 
@@ -90,31 +95,49 @@ these neighbours waited for the next pass::
 
   eco: net9370 left for the next pass: next to clknet_0_u_transform\/g_first_half\[1\].half_clock, set back
 
-Pass 2 took 36 nets and 5,210 neighbours, and the memory group stopped it in
-its first iteration (signal 9, 8,222 MB). The run was stopped there: at 17
-minutes and 19 nets a pass, the 365 nets left would have taken over five
-hours, beyond the time that the whole-die route takes.
+Pass 2 took 36 nets and 5,210 neighbours at the same window, and the memory
+group stopped it in its first iteration (signal 9, 8,222 MB). At 1,200 um2 it
+took 11 nets and spliced 4. The other 7 were the 7 nets left over by pass 1,
+set back again next to the same clock nets, which the router had changed
+beyond their cores once more. One of them,
+``clknet_0_u_residual\/g_entry\[2\].entry_clock``, kept the pass's one marker,
+metal spacing on M2 against ``VDD``::
+
+  violation type: Metal Spacing
+        srcs: net:clknet_0_u_residual\/g_entry\[2\].entry_clock net:VDD
+        bbox = (21.9100, 108.2340) - (21.9470, 108.2610) on Layer M2
+
+The reach of these 7 nets had doubled to 2 um, so pass 3 took only 4 of them.
+It set all 4 back, next to the same clock nets, with the same marker against
+``VDD``, and stopped with FLW-0036. The router's checker finds no marker at
+that place on the input (the 20 um tile at (20, 100) um holds 5, all on
+``net1711``), so the marker comes from the router's own changes to the clock
+net, and the same nets were set back in each pass. The run was stopped there,
+as it did not converge. Its passes took 17, 14 and 11 minutes and spliced 23
+nets in all, so the 361 nets left would have taken hours even without that
+loop.
 
 The check
 ---------
 
-``make eco-route-local-check`` compared every net of pass 1's
+``make eco-route-local-check`` compared every net of pass 2's
 ``eco_routed.odb`` with ``eco_repair.odb`` and ran the router's checker over
-the 20 um tiles within 1 um of a new wire, in 179 s at a peak of 4,637 MB::
+the 20 um tiles within 1 um of a new wire, in 236 s at a peak of 4,637 MB::
 
-  eco check: 118167 nets keep their wires, 0 changed unlisted, 19 routed, 2 untouched nets routed again, 365 without wires
-  eco check: 21 nets with new wires join all their pins, 0 do not, 47 s
-  eco check: 11 tiles of 20 um, 115 markers, 0 on nets with new wires (0 on untouched nets routed again), 163 s
-  [ERROR FLW-0048] 0 nets with unlisted changes, 365 without wires, 0 in pieces, 0 markers on nets with new wires (listed in build/reports/eco_route_check.rpt)
+  eco check: 118167 nets keep their wires, 0 changed unlisted, 23 routed, 2 untouched nets routed again, 361 without wires
+  eco check: 25 nets with new wires join all their pins, 0 do not, 64 s
+  eco check: 12 tiles of 20 um, 120 markers, 0 on nets with new wires (0 on untouched nets routed again), 216 s
+  [ERROR FLW-0048] 0 nets with unlisted changes, 361 without wires, 0 in pieces, 0 markers on nets with new wires (listed in build/reports/eco_route_check.rpt)
 
 Every untouched net keeps its wires word for word except the 2 listed
-neighbours, ``net4620`` and ``u_transform\/_52696_``. The 19 new nets and
-both neighbours join all of their pins, and none of the 21 carries a marker.
-The 115 markers in those tiles all lie between untouched nets: 77 end-of-line
-keep-out, 19 metal spacing, 9 corner spacing, 9 end of line and 1 minimum
-width. The check fails on the 365 nets without wires. At run 17's rate of 90
-markers on 543 nets, 21 nets would carry about 3, so a clean first pass says
-little yet about a whole route.
+neighbours, ``net4620`` and ``u_transform\/_52696_``. The 23 new nets and
+both neighbours join all of their pins, and none of the 25 carries a marker.
+The 120 markers in those tiles all lie between untouched nets: 80 end-of-line
+keep-out, 20 metal spacing, 10 end of line, 9 corner spacing and 1 minimum
+width. The same check after pass 1, on 21 nets, had found none either. The
+check fails on the 361 nets without wires. At run 17's rate of 90 markers on
+543 nets, 25 nets would carry about 4, so a clean result on them says little
+yet about a whole route.
 
 Before and after
 ----------------
@@ -128,32 +151,35 @@ run 19, on 12 threads.
                                                                           same database
 ==================================  =================  =================  =================
 nets without wires                  537                384                384
-nets routed                         543                19, then stopped   running
-ECO route time                      1,804 s            1,188 s            running
+nets routed                         543                23, then stopped   running
+ECO route time                      1,804 s            2,691 s            running
 threads                             4                  3                  12
-peak memory                         6.2 GB             8.2 GB (limit)     running
-new nets a pass                     54                 19                 none
+peak memory                         6.2 GB             8.2 GB, stopped    running
+                                                       by the limit
+new nets a pass                     54                 19, 4 and 0        none
 untouched nets with new wires       6, freed           2, listed          every net that a
                                                                           worker took up
-router markers at the end           0                  3, set back        running
-markers of the check on new wires   90                 0 (21 nets)        not run
+router markers at the end           0 in every pass    3, 1 and 2,        running
+                                                       set back
+markers of the check on new wires   90                 0 (25 nets)        not run
 ==================================  =================  =================  =================
 
-Routing the neighbours as ordinary nets put no marker on the 21 nets with new
-wires, where run 17's special wiring let 90 through. It costs the route its
-point, though. A pass keeps thousands of whole nets and the cells of their
-pins, so it fills the memory group with 26 nets, and each of its first two
-iterations runs over every worker of the die. The router's repairs of those
-neighbours also reach along their guides far beyond any core, mostly on
-clock nets, which sets back new nets next to them.
-
+Routing the neighbours as ordinary nets put no marker on the 25 nets with new
+wires, where run 17's special wiring let 90 through, but it costs the route by
+passes its point. A pass keeps thousands of whole nets and the cells of their
+pins, so 26 nets fill the memory group, and each of its first two iterations
+runs over every worker of the die. The router's repairs also change
+neighbours far beyond any core, mostly clock nets, and the new nets beside
+them are set back pass after pass. So the ECO route by passes stays out of the
+``eco`` stage, which still routes the whole die.
 
 Not run
 -------
 
-The route was not completed: 365 of the 384 nets have no wires in the result,
-and the check fails on them. The later passes, the nets' wider reaches and
-the rule that holds a net after DRT-1231 were not reached, and the make
-target's retry after DRT-1231 has not run. The extraction, the flavour swap,
-timing and sign-off were not run on the result. The route ran on 3 threads,
-not on ``ROUTE_THREADS`` (12).
+The route was not completed: 361 of the 384 nets have no wires in the result,
+and the check fails on them. The passes after pass 3, the reaches above 2 um
+and the rule that holds a net after DRT-1231 were not reached, and the make
+target's retry after DRT-1231 has not run. The passes after pass 1 ran by
+hand, not through the make target. The extraction, the flavour swap, timing
+and sign-off were not run on the result. The route ran on 3 threads, not on
+``ROUTE_THREADS`` (12).

@@ -185,7 +185,7 @@ area after the stage, macros excluded.
      -
    * - 19
      - b41cb8f
-     - ECO route by passes with the neighbours routed, first pass, on release 1.2's repaired database
+     - ECO route by passes with the neighbours routed, three passes, on release 1.2's repaired database
      -
      -
      -
@@ -223,9 +223,9 @@ Run 17 takes run 16's repaired database through the ECO route by passes,
 which routes only the nets without wires, and its check. Its DRC count is the
 check's markers on the new wires; the router itself ended every pass with none.
 Run 19 takes release 1.2's repaired database through the ECO route by passes
-with each group's neighbours routed as ordinary nets. It was stopped after its
-first pass, which routed 19 of the 384 nets without wires, and its DRC count
-is the check's markers on the 21 nets with new wires.
+with each group's neighbours routed as ordinary nets. It was stopped after
+three passes, which routed 23 of the 384 nets without wires, and its DRC count
+is the check's markers on the 25 nets with new wires.
 
 Records:
 
