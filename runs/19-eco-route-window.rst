@@ -97,17 +97,18 @@ these neighbours waited for the next pass::
 
 Pass 2 took 36 nets and 5,210 neighbours at the same window, and the memory
 group stopped it in its first iteration (signal 9, 8,222 MB). At 1,200 um2 it
-took 11 nets and spliced 4. The other 7 were the 7 nets left over by pass 1,
-set back again next to the same clock nets, which the router had changed
-beyond their cores once more. One of them,
-``clknet_0_u_residual\/g_entry\[2\].entry_clock``, kept the pass's one marker,
-metal spacing on M2 against ``VDD``::
+took 11 nets, among them the 7 left over by pass 1, and spliced 4, two of
+those 7 among them. The other 5 of pass 1's nets and 2 more were set back
+again, all but one next to the same clock nets, which the router had changed
+beyond their cores once more. One of these clock nets,
+``clknet_0_u_residual\/g_entry\[2\].entry_clock``, kept the pass's one
+marker, metal spacing on M2 against ``VDD``::
 
   violation type: Metal Spacing
         srcs: net:clknet_0_u_residual\/g_entry\[2\].entry_clock net:VDD
         bbox = (21.9100, 108.2340) - (21.9470, 108.2610) on Layer M2
 
-The reach of these 7 nets had doubled to 2 um, so pass 3 took only 4 of them.
+Pass 3 took the 4 nets set back twice, now with a reach of a worker's width.
 It set all 4 back, next to the same clock nets, with the same marker against
 ``VDD``, and stopped with FLW-0036. The router's checker finds no marker at
 that place on the input (the 20 um tile at (20, 100) um holds 5, all on
