@@ -96,8 +96,7 @@ proc core_margin {net} {
 # around, cover ECO_ROUTE_AREA. The router keeps the state of every worker of a batch until the
 # batch ends, so its memory follows the wiring and cells in the scratch copy. Every net with
 # wiring in a core is kept whole, with the cells of all its pins, since the router takes a net
-# with an open for a fault of its own (DRT-0206). Beyond the window it meets nothing else there,
-# so it has nothing to repair.
+# with an open for a fault of its own (DRT-0206). Beyond the window it meets no other wiring.
 set waiting {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
