@@ -145,22 +145,23 @@ Before and after
 
 Run 17's figures are release 1.1's, with 537 nets without wires. The whole-die
 route is the release build's own ``eco_route`` step on the same database as
-run 19, on 12 threads.
+run 19, on 12 threads. It joined 9 wires cut over their own pins, routed in
+one attempt, without DRT-1231, and ended its sixth iteration with no marker.
 
 ==================================  =================  =================  =================
                                     run 17, passes     run 19, passes     whole-die route,
                                                                           same database
 ==================================  =================  =================  =================
 nets without wires                  537                384                384
-nets routed                         543                23, then stopped   running
-ECO route time                      1,804 s            2,691 s            running
+nets routed                         543                23, then stopped   384
+ECO route time                      1,804 s            2,691 s            4,902 s
 threads                             4                  3                  12
-peak memory                         6.2 GB             8.2 GB, stopped    running
+peak memory                         6.2 GB             8.2 GB, stopped    36.8 GB
                                                        by the limit
-new nets a pass                     54                 19, 4 and 0        none
+new nets a pass                     54                 19, 4 and 0        all 384 at once
 untouched nets with new wires       6, freed           2, listed          every net that a
                                                                           worker took up
-router markers at the end           0 in every pass    3, 1 and 2,        running
+router markers at the end           0 in every pass    3, 1 and 2,        0
                                                        set back
 markers of the check on new wires   90                 0 (25 nets)        not run
 ==================================  =================  =================  =================
