@@ -52,7 +52,7 @@ set the window. Taking the whole wiring of every neighbour into the window,
 with 1 um around it, left one net a pass (a core of 128 um2 in a window of
 2,790 um2). Keeping the neighbours whole but the window at the cores put 72
 nets in a window of 5,770 um2, and its 17,435 neighbours took that pass past
-8 GB. The run used a window of 2,500 um2.
+8 GB. The run started with a window of 2,500 um2.
 
 The route
 ---------
