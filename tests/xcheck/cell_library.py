@@ -107,6 +107,8 @@ def main():
             target.write_text(behavioral_registers(text, flavour))
         written.append(target)
 
+    # the RVT cells that the power recovery brings in use the kit's models as they are
+    written += [stdcell / name for name in COMBINATIONAL]
     if arguments.registers == "kit":
         written.append(stdcell / SEQUENTIAL)
 
