@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # axi4-lite clock
 # axi_phase opens the gate for every other clk pulse, so axi_clk rises with every other clk edge
 # and is high for one clk phase.
-create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock_gate/u_cell/GCLK]
+create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock_gate/g_cell.u_cell/GCLK]
 set_clock_uncertainty -setup 27 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
@@ -34,8 +34,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean clock arrival at the port registers
-set core [list -clock clk -reference_pin [get_pins {u_trellis_cr/sub_index\[0\]$_DFFE_PP_/CLK}]]
-set axi [list -clock axi_clk -reference_pin [get_pins {u_registers/rate_table\[360\]$_DFFE_PP_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_quantizer/u_lane_cb/forward5_distortion_upper1\[1\]$_DFF_P_/CLK}]]
+set axi [list -clock axi_clk -reference_pin [get_pins {u_registers/g_rate\[21\].entry_value\[6\]$_DFF_P_/CLK}]]
 
 # residuals
 set residual_inputs [get_ports -filter "direction == input" res_*]

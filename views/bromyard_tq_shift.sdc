@@ -27,7 +27,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_propagated_clock [all_clocks]
 
 # every port, against the mean clock arrival at the port registers
-set core [list -clock clk -reference_pin [get_pins {u_trellis_cr/decision_position\[5\]$_DFFE_PP_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_quantizer/u_lane_cr/forward4_square_even\[5\]$_DFF_P_/CLK}]]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$core -max 2000 $inputs
