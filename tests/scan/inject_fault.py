@@ -28,7 +28,9 @@ def connection(text, name, pin):
 
 def connect(text, name, pin, net):
     start, end = statement(text, name)
-    body, count = re.subn(rf"\.{pin}\s*\([^()]*\)", f".{pin}({net})", text[start:end])
+    # An escaped name ends at white space, and it holds backslashes, so the net goes in by a function.
+    value = f"{net} " if net.startswith("\\") else net
+    body, count = re.subn(rf"\.{pin}\s*\([^()]*\)", lambda match: f".{pin}({value})", text[start:end])
     if count != 1:
         sys.exit(f"{name} has no pin {pin}")
     return text[:start] + body + text[end:]
@@ -46,7 +48,8 @@ def main():
 
     text = open(arguments.netlist).read()
     netlist = read_netlist(arguments.netlist, arguments.top)
-    order = [name for name, _ in trace(netlist)[arguments.chain]["order"]]
+    chains = trace(netlist)
+    order = [name for name, _ in chains[arguments.chain]["order"]]
     if len(order) < 8:
         sys.exit(f"chain {arguments.chain} has {len(order)} flops")
     first, second = order[len(order) // 4], order[len(order) // 2]
@@ -70,18 +73,25 @@ def main():
             for pin in ("Y", "GCLK"):
                 if pin in pins:
                     drivers[netlist.find(pins[pin][0])] = name
+        # The chains are ordered by clock branch, so a chain may hold no gated flop at all. The
+        # search then goes on to the next chains.
         gate = None
-        for flop in order:
-            driver = drivers.get(netlist.find(netlist.instances[flop][1]["CLK"][0]))
-            while driver and buffering(netlist.instances[driver][0]):
-                driver = drivers.get(netlist.find(netlist.instances[driver][1]["A"][0]))
-            if driver and netlist.instances[driver][0].startswith("ICG"):
-                gate = driver
+        for offset in range(len(chains)):
+            chain = (arguments.chain + offset) % len(chains)
+            for flop, _ in chains[chain]["order"]:
+                driver = drivers.get(netlist.find(netlist.instances[flop][1]["CLK"][0]))
+                while driver and buffering(netlist.instances[driver][0]):
+                    driver = drivers.get(netlist.find(netlist.instances[driver][1]["A"][0]))
+                # the axi_clk gate divides the clock in every mode, so a register group's gate is taken
+                if driver and netlist.instances[driver][0].startswith("ICG") and "axi_clock_gate" not in driver:
+                    gate = driver
+                    break
+            if gate is not None:
                 break
         if gate is None:
-            sys.exit(f"no flop of chain {arguments.chain} is behind a clock gate")
+            sys.exit("no flop of any chain is behind a clock gate")
         text = connect(text, gate, "SE", "1'b0")
-        print(f"chain {arguments.chain}: test enable of clock gate {gate}, which clocks {flop}, tied low")
+        print(f"chain {chain}: test enable of clock gate {gate}, which clocks {flop}, tied low")
 
     open(arguments.output, "w").write(text)
 
