@@ -9,12 +9,15 @@ pins are on M9 over an M8 mesh, and every layer from M1 to M7 is obstructed
 over the whole die. The lane has one clock input, ``clk``, from which it gates
 its own AXI4-Lite clock, and two synchronous resets.
 
-The design is signed off. The views are those of release 1.1, built by
-``make signoff`` from a clean checkout of commit 5ccbc79 (run 15), whose
-sign-off ended in SIGNOFF PASS. Its layout is that of runs 13 and 14, and
-only the net names of the netlist and the SPEF differ from release 1.0, so
-the figures of run 13 below are the release's. The limits of the views are
-listed under Known limits.
+Release 1.2 is not signed off: its sign-off run (run 18) passed every check
+but ``faults``, whose fault builds of the project's own checks broke on the
+new netlist and are mended, and the whole run must be repeated. The views are those of release 1.2, built by ``make
+handoff`` from a clean checkout of commit 77ee739 (run 18), and the figures
+below are run 18's. Release 1.2 has the pins, the outline, the supply pins
+and the port budgets of release 1.1. It gates the clock of every SRAM and of
+five register groups, orders the scan chains on the built clock tree and uses
+RVT cells, so its timing models, clock arrivals and power differ. The limits
+of the views are listed under Known limits.
 
 Views
 =====
@@ -196,13 +199,13 @@ balances its own clock against that mean arrival.
 
 In the ``shift`` mode the clock is 5 ns and every port has 2.0 ns.
 
-In run 13 the mean clock arrival on ``clk`` was 369.5 ps at SS and 214.2 ps
-at FF, with register arrivals from 338.4 to 414.8 ps at SS and 193.6 to
-248.6 ps at FF. The ``axi_clk`` registers arrived at 338.8 to 354.8 ps at SS
-and 198.2 to 211.9 ps at FF. Each timing model carries the earliest and latest
+In run 18 the mean clock arrival on ``clk`` was 505.0 ps at SS and 297.0 ps
+at FF, with register arrivals from 473.8 to 553.7 ps at SS and 276.4 to
+322.5 ps at FF. The ``axi_clk`` registers arrived at 439.5 to 450.6 ps at SS
+and 258.7 to 265.2 ps at FF. Each timing model carries the earliest and latest
 arrival of its own database as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``. The port registers of each interface
-arrive within a narrower spread (``make targets``, run 13):
+arrive within a narrower spread (``make targets``, run 18):
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +217,20 @@ arrive within a narrower spread (``make targets``, run 13):
      - spread at FF (ps)
    * - ``res_*``
      - 143
-     - 30.4
-     - 26.0
+     - 17.4
+     - 11.0
    * - ``pred_*``
      - 172
-     - 25.8
-     - 24.4
+     - 15.4
+     - 16.5
    * - ``level_*``
      - 106
-     - 15.3
-     - 16.6
+     - 16.7
+     - 10.5
    * - ``s_axi_*``
      - 136
-     - 8.4
-     - 6.7
+     - 7.7
+     - 6.5
 
 The integration constraints are generated from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, because the committed constraints find the mean
@@ -254,18 +257,24 @@ arrival for its own clock to output and wire to ``pred_valid`` and
 registers. The port carries no timing exception on either side, and the
 predictor must answer each request in order within eight cycles and take every
 reconstructed beat, because the port has no backpressure. The port's worst
-slack, timed by OpenROAD on run 13's final database and SPEF with one corner a
-session, is +19.8 ps of setup at SS and +14.6 ps of hold at FF on the inputs
-(``u_reconstruct/response_samples``), and +45.2 ps of setup at SS and +51.8 ps
-of hold at FF on the outputs (``pred_first`` and ``pred_recon_valid``).
+slack, timed by ``make trellis-loop`` on run 18's final database and SPEF with
+one corner a session, is +10.5 ps of setup at SS and +10.7 ps of hold at FF
+on the inputs (``u_reconstruct/response_samples``), and +10.1 ps of setup at
+SS (``pred_req``) and +41.5 ps of hold at FF (``pred_recon``) on the outputs.
+The power recovery swaps a cell to a slower flavour only while the setup
+slack through it stays above the flow's margin of 10 ps, and these paths now
+lie just above it.
 
 Trellis loop
 ------------
 
 The add-compare-select loop of each trellis engine holds one state cost of
 16 bits per state and carries no timing exception. ``make trellis-loop`` on
-run 13's final database gives its worst setup slack as +96.6 ps at SS (the Cr
-engine) and +434.1 ps at FF, and its worst hold slack as +20.9 ps at FF.
+run 18's final database gives its worst setup slack as +10.2 ps at SS (the
+joint engine) and +403.8 ps at FF, and its worst hold slack as +43.3 ps at
+FF. The loop kept +96.6 ps at SS in release 1.1. The power recovery swaps a
+cell to a slower flavour while the setup slack through it stays above the
+flow's margin of 10 ps, and the loop now lies just above that margin.
 
 Power
 =====
@@ -277,9 +286,9 @@ pins, so that a parent grid on M8 joins it. No signal of the parent may cross
 the lane on M8 or M9.
 
 Static IR drop is held within 3% per rail, 18.9 mV at the slow corner's
-0.63 V, measured from the lane's M9 pins. Run 13 measured 1.34% (8.5 mV) on
-VDD, worst at ``u_decision_cr``, and 1.19% (7.5 mV) on VSS, worst at
-``u_decision_joint``, at 87.4 mW (SS, with the workload's activity), fed at the
+0.63 V, measured from the lane's M9 pins. Run 18 measured 0.87% (5.5 mV) on
+VDD and 0.86% (5.4 mV) on VSS, both worst at a leaf clock buffer at
+(109.2, 88.3) um, at 53.9 mW (SS, with the workload's activity), fed at the
 12 M9 straps of each rail. These are estimates, because the SRAMs are counted at the
 specification's figures below instead of a power view. In the chip the drop
 of the parent's grid to the lane's pins adds to the lane's own, so the chip's
@@ -357,8 +366,8 @@ Known limits
   SRAM paths, the total power and the IR drop are estimates. The clock tree
   path of the models may include the SRAM clock pins, which are hung about
   50 ps ahead of the registers that drive them.
-- The lane has 122,094 cells after synthesis at two transform columns and
-  128,182 placed cells with the taps (run 13), which the specification now
+- The lane has 115,458 cells after synthesis at two transform columns and
+  125,047 placed cells with the taps and macros (run 18), which the specification now
   plans.
 - One SPEF serves both corners, as described under Views.
 - The models relate the AXI4-Lite ports to ``clk``, and the parent's

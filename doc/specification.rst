@@ -1111,10 +1111,14 @@ Change history
        Built by ``make signoff`` from a clean checkout (run 15), whose
        sign-off ended in SIGNOFF PASS.
    * - 1.2
-     - eddc020
+     - 77ee739
      - Power and area recovery with the same function, outline and limits.
        Every SRAM clock and five register groups are gated (Clock gating),
        the scan chains are ordered again on the built clock tree, and after
        the ECO route cells with setup slack to spare move to slower flavours,
-       RVT among them (Cell flavours). Built from a clean checkout (run 18),
-       whose sign-off ended in @@VERDICT18@@.
+       RVT among them (Cell flavours). The routes run under jemalloc, the ECO
+       route joins the wires that the detailed route leaves cut over a pin of
+       their own net, and the final stage leaves a port's name to its port.
+       Built from a clean checkout (run 18), whose sign-off ended in
+       SIGNOFF FAIL on its faults check alone, so the release is not signed
+       off (run 18).

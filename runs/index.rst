@@ -183,6 +183,16 @@ area after the stage, macros excluded.
      - 90
      -
      -
+   * - 18
+     - b41cb8f
+     - whole sign-off, release 1.2 (faults failed)
+     - +6.6
+     - 0.00
+     - 5.6
+     - 0
+     - 0
+     - 125,047
+     - 18,109
    * - 19
      - b41cb8f
      - ECO route by passes with the neighbours routed, three passes, on release 1.2's repaired database
@@ -222,6 +232,10 @@ figures are run 15's.
 Run 17 takes run 16's repaired database through the ECO route by passes,
 which routes only the nets without wires, and its check. Its DRC count is the
 check's markers on the new wires; the router itself ended every pass with none.
+Run 18 is the release run of release 1.2: ``make handoff`` from a clean
+checkout of commit 77ee739 and the whole sign-off on its build, which failed
+only its faults check, on the project's own fault builds. Its figures are
+sign-off's, counted as for run 10.
 Run 19 takes release 1.2's repaired database through the ECO route by passes
 with each group's neighbours routed as ordinary nets. It was stopped after
 three passes, which routed 23 of the 384 nets without wires, and its DRC count
@@ -246,4 +260,5 @@ Records:
 * ``15-rtl-net-names-release-1.1.rst``
 * ``16-release-1.1-power-breakdown.rst``
 * ``17-local-eco-route.rst``
+* ``18-release-1.2.rst``
 * ``19-eco-route-window.rst``

@@ -11,18 +11,35 @@ the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 
 ![layout of release 1.2 (run 18), cells coloured by unit, macros named](runs/18-final.png)
 
-**Release 1.2 is commit @@REL@@.** @@VERDICT@@ Its release run, run 18
-(`runs/18-release-1.2.rst`), built it in a fresh clone from the RTL to GDS
-with `make handoff`, and then ran the whole `signoff run --record` and the
-project's own checks, as `make signoff` does. Release 1.2 takes power and
-area out of release 1.1 with the same function, outline, limits and
-testbench: every SRAM macro's clock and five register groups are gated
-(specification, Clock gating, reviewed as G1 to G6 of the design review), the
-scan chains are ordered again on the built clock tree, cells with setup slack
-to spare move to slower flavours after the ECO route (specification, Cell
-flavours), and the routes run under jemalloc.
+**Release 1.2** is built from commit 77ee739 by run 18
+(`runs/18-release-1.2.rst`): `make handoff` in a fresh clone, from the RTL to
+GDS and the views. The later commits add the built views, the records and
+documents, the RVT cell models of the four-state simulation, the predictor
+port's lines in `make trellis-loop` and the ECO route by passes of run 19,
+which no stage of the build runs. The whole `signoff run --record` ran on run
+18's build in a clone of commit ffb3bc5, which holds those views, beside the
+project's own checks, as `make signoff` runs them. Release 1.2 is not signed off. That run ended in SIGNOFF FAIL: 29 checks
+passed, and `faults` failed because three of the project's own bad-input
+builds broke on release 1.2's netlist (escaped net names, and a chain with no
+gated flop) instead of planting their faults. Commit bce0345 mends them, and
+the whole sign-off must be run again. The own checks passed.
 
-@@BEFORE_AFTER@@
+Release 1.2 takes power and area out of release 1.1 with the same function,
+outline, limits and testbench. Every SRAM macro's clock and five register
+groups are gated (specification, Clock gating, reviewed as G1 to G6 of the
+design review), the scan chains are ordered again on the built clock tree,
+and cells with setup slack to spare move to slower flavours after the ECO
+route (specification, Cell flavours). The routes run under jemalloc.
+
+| figure | release 1.1 (run 15) | release 1.2 (run 18) | target of release 1.2 |
+|---|---|---|---|
+| sign-off power at SS, same activity and macro figures | 87.4 mW | 53.9 mW (the macros' share an estimate) | at most 80.0 mW |
+| hold cells on scan links | 3,794 (run 16) | 156 | at most 758 |
+| placed cells, cell area | 128,182, 18,905 um2 | 125,047, 18,109 um2 | fewer, and less |
+| setup at SS, hold at FF in `func` and `shift` | +10.5, +8.2, +6.1 ps | +6.6, +5.6, +5.6 ps (the 10 ps repair margin is not reached at the `axi_clk` gate) | positive, with the repair margins kept |
+| peak memory of any stage | 45.3 GB | 36.8 GB (ECO route) | at most 40 GB |
+| ECO route | 73 to 99 min, first attempt stops on DRT-1231 | 82 min over the whole die, one attempt, no DRT-1231 | changed nets only, no DRT-1231: open |
+| SLVT share | 9.9% | 3.0% | at most 28% (specification) |
 
 Release 1.1 (commit 5ccbc79, run 15) was signed off and stays buildable from
 its commit. It differs from release 1.0 (commit d83446c, run 14) only in the
@@ -39,29 +56,28 @@ failing test.
 
 ## Targets and results
 
-Figures come from run 15, the release run of release 1.1 (commit 5ccbc79,
-`runs/15-rtl-net-names-release-1.1.rst`),
-whose whole sign-off run is recorded in `runs/signoff.csv`. Its layout is
-that of runs 13 and 14, and every sign-off figure is the same in all three.
-Sign-off figures are its own, from its extraction, one mode and corner a
-session.
+Figures come from run 18, the release run of release 1.2, whose whole
+sign-off run is recorded in `runs/signoff.csv`. Sign-off figures are its own,
+from its extraction, one mode and corner a session. That run failed only its
+`faults` check, on the project's own fault builds, so every figure below was
+judged by a passing check.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +10.5 ps at SS, +97.0 ps at TT, +139.0 ps at FF | met |
-| AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst `axi_clk` path +185.6 ps at SS) | met |
-| trellis loop | positive slack at SS and FF, no exception | +96.6 ps at SS, +434.1 ps at FF, hold +20.9 ps at FF (`make trellis-loop` on the release database, run 15) | met |
-| hold | met at every corner, 8 ps uncertainty | sign-off: +8.2 ps at FF, +11.5 ps at TT and +14.0 ps at SS in `func`; +6.1 ps at FF in `shift` | met |
-| port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc, constrained and clocks checks pass, port skew 30.1 ps at SS; predictor outputs +45.2 ps of setup at SS | met |
-| modes | functional, and scan shift at 200 MHz | 16 chains of 1,156 and 1,157 flops, flushed on the final netlist; shift setup +2.54 ns, hold +6.1 ps | met |
-| outline | rectangle 1.4:1, 54% starting utilization | die 252.342 x 180.360 um (45,512 um2, goal at most 45,513), 1.3991:1, 54.36% | met, frozen |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | sign-off setup +6.6 ps at SS, +94.4 ps at TT, +137.1 ps at FF | met |
+| AXI4-Lite clock | 1.778 ns, generated from the core clock | met in sign-off at every corner (worst `axi_clk` path +214.0 ps at SS) | met |
+| trellis loop | positive slack at SS and FF, no exception | +10.2 ps at SS, +403.8 ps at FF, hold +43.3 ps at FF (`make trellis-loop`, run 18) | met |
+| hold | met at every corner, 8 ps uncertainty | sign-off: +5.6 ps at FF, +16.2 ps at TT and +11.8 ps at SS in `func`; +5.6 ps at FF in `shift` | met |
+| port budgets | residuals 400 ps, levels 356 ps, predictor 578 ps, AXI4-Lite half its period | in `constraints/func.sdc`; sign-off's sdc, constrained and clocks checks pass, port skew 35.7 ps at SS (at most 44.5); predictor port +10.5 ps (inputs) and +10.1 ps (outputs) of setup at SS | met |
+| modes | functional, and scan shift at 200 MHz | 16 chains of 1,155 and 1,156 flops, flushed on the final netlist; shift setup +2.35 ns, hold +5.6 ps | met |
+| outline | rectangle 1.4:1, 54% starting utilization | die 252.342 x 180.360 um (45,512 um2, goal at most 45,513), 1.3991:1; the release 1.2 netlist fills 52.92% | met, frozen |
 | edges | residuals west, predictor north, levels east, AXI4-Lite south | 0 of 578 pins off their edge | met |
-| layers | signals M1 to M7, M8 and M9 for power | routed on M2 to M7, 808,546 um and 1,337,334 vias, no marker; sign-off routing, DRC and LVS pass | met |
-| Vt mix | SLVT at most 28% of cells | 9.9% (12,689 of 128,182 cells) | met |
-| static IR drop | at most 3% per rail | 1.34% (8.5 mV) at SS, at 87.4 mW with the macros at their stated power, an estimate | met |
-| 16x16 latency | workload mean at most 1,470 cycles at two columns | 1,312 cycles, dense leaf 1,525 (bench); 745 and 1,029 at four columns | met |
-| size | the synthesis at two columns, first planned at about 50,000 cells | 122,094 synthesized cells, 128,182 placed with taps, cell area 18,905 um2 | replanned (specification, Size) |
-| function | bit-exact against the model | bench, coverage (99.3% of lines, 98.1% of branches), mutants, gate simulation of every run on both netlists, `equiv` and `rtl` pass (`rtl`: 76 of 57,299 compare points rest on random cycles) | met |
+| layers | signals M1 to M7, M8 and M9 for power | 743,736 um of signal wire, no marker, no open; sign-off routing, DRC and LVS pass | met |
+| Vt mix | SLVT at most 28% of cells | 3.0% (3,547 of 119,374 cells), RVT 64.7% | met |
+| static IR drop | at most 3% per rail | 0.87% (5.5 mV) at SS, at 53.9 mW with the macros at their stated power, an estimate | met |
+| 16x16 latency | workload mean at most 1,470 cycles at two columns | 1,312 cycles, dense leaf 1,525 (bench) | met |
+| size | the synthesis at two columns, first planned at about 50,000 cells | 115,458 synthesized cells, 125,047 placed with taps and macros, cell area 18,109 um2 | replanned (specification, Size) |
+| function | bit-exact against the model | bench, coverage, mutants (28 of 30 and 18 of 20 caught), gate simulation of both netlists, `equiv` and `rtl` pass (`rtl`: 92 of 57,275 compare points rest on random cycles); `make formal` passes | met |
 
 ## Using the repository
 
@@ -101,7 +117,7 @@ runs the equivalence proofs of the mutants that the bench cannot catch
 sums the power of every instance of the final database by cell kind, unit and
 flavour, with each clock gate's enabled share and the hold cells by the path
 they sit on, at SS and TT on the activity file of the last whole sign-off run
-(run 16).
+(run 18).
 
     make signoff
 
@@ -121,20 +137,23 @@ Their bad-input runs are `[[fault]]` entries of the sign-off configuration,
 so every whole run repeats them. Each stage logs its time and peak memory in
 `build/logs/times.txt`. Detailed routing runs on ROUTE_THREADS threads, 12
 unless set. Its memory follows the routed design rather than the thread count.
-In release 1.0's run (run 14) the layout took 77 minutes through global
-routing on 8 threads (36 of them in timing-driven global placement), the
-detailed route 1 h 44 min at a 43.9 GB peak, the `eco` stage 2 h 00 min, of
-which the ECO route took 1 h 39 min at 45.3 GB, and final, GDS and the views
-10 minutes: 5.2 hours in all. Release 1.1's run (run 15) made the same
-layout on a faster machine in 46 minutes through global routing, 61 for the
-detailed route and 1 h 32 min for the `eco` stage, at the same peaks. The ECO route works over the whole die again.
-It can rip up a net that no session touched and find no access point on one
-of its pins (DRT-1231); it then lists the pin and stops, and the stage routes
-again with that net's wires removed, up to three times. On this layout the
-first attempt stops so after 34 minutes every time. Run 16's machine had 47 GB and no swap, and its detailed and ECO routes peaked at 42.5 and
-45.0 GB, so nothing of size may run beside a route. A whole `signoff run`
-on 8 threads took 61 minutes in run 10, 51 minutes in run 14 and 55 in run 15,
-and the own checks after it 16 to 24 minutes.
+In release 1.2's run (run 18) the layout took 53 minutes through global
+routing on 8 threads (26 of them in timing-driven global placement), the
+detailed route 90 minutes at a 36.3 GB peak, the `eco` stage 1 h 45 min, of
+which the ECO route took 82 minutes at 36.8 GB, the power recovery 35 minutes
+and final, GDS and the views 12 minutes: 4.9 hours in all, with a 3-thread
+experiment beside the routes. The routes run under jemalloc, whose memory
+falls back between batches of route workers. Under glibc, release 1.1's
+routes peaked at 42.5 and 45.0 GB on a machine of 47 GB (run 16). Still,
+nothing of size may run beside a route. The ECO route works over the whole
+die. It first joins the wires that the detailed route left in two collinear
+pieces over a pin of their own net, which had stopped its first attempt with
+DRT-1231 (a pin without access point) in every earlier release run (run 17),
+and it routes again with the stopping net's wires removed, up to three times,
+should that still happen. A whole `signoff run` on 12 threads took
+58 minutes in run 18, beside the own checks (40 minutes on 2 threads). Two whole
+sign-off runs side by side exhaust the machine's memory, because each holds
+about 10 GB and its fault builds more.
 
 | folder | contents |
 |---|---|
@@ -151,13 +170,13 @@ and the own checks after it 16 to 24 minutes.
 
 ## Open items
 
-- Sign-off's `rtl` check failed on every netlist from global placement on until run 15. On the floorplan database it fails exactly when the synthesis buffer that joins net `reconstruct_start` to net `engine_observe_clear[2]` is removed, as global placement removes it: synthesis merged those two registers into one flip-flop, and the name goes with the buffer. The final stage now gives back the names that buffer removal dropped (`flow/net_names.py`), and the check passes on the final database. The intermediate databases keep only the generated names, as in runs 12 to 14, where the check failed on each of them.
-- The last `eco` session swaps flavours only, on the extracted ECO route, and gives setup +10.5 ps at SS. The resizer needs an incremental global route, which takes the wires off the nets of every swapped cell, so the session writes its swaps on an untouched copy of its input database. The ECO route itself still costs about 12 ps of the other sessions' 10 ps margin, because they time the nets that they touch on the placement estimate.
-- The ECO route takes as long as a full route (1 h 08 min in run 10, 1 h 19 min in run 11) however few nets change, because the detailed router works over the whole die. On run 12's layout its first attempt stops in iteration 2 on DRT-1231 at the same pin every time, after 34 minutes, and the second attempt takes 52 minutes. Holding the untouched nets as special wiring while the changed ones are routed would shorten it.
-- No stage's peak memory is yet at most 40 GB, release 1.2's target. In run 16 the detailed route's memory grew through iteration 0 from 4.3 to 37.7 GB and was never given back, and the ECO route reached 45.0 GB; what the growth follows is not yet settled (run 16 record).
-- Scan links carried 3,023 of the 4,220 hold cells placed before routing in run 10, because the chains were stitched by placement before the tree existed. The `scan_reorder` stage now orders each chain by clock branch on the built tree. On release 1.1's clock-tree database the flow's own hold repair then put 82 hold cells on scan links instead of 3,110 (placement parasitics); the whole layout has not been run with it yet.
+- The ECO route still works over the whole die: 82 minutes for the 384 nets that the repair sessions left without wires in run 18, against release 1.2's target of the changed nets only. It no longer stops on DRT-1231, since it first joins the wires that the detailed route left cut over a pin of their own net (run 17 found the cause). Two routes of the changed nets alone missed their check: with the wiring around them held as special wiring (run 17, 90 markers on the new wires, mostly corner spacing, which the router does not check against special wiring), and with their neighbourhood routed again (run 19, 23 of 384 nets in 45 minutes within an 8 GB memory group, stopped). The item stands in `signoff/pending` under `eco_route`.
+- Sign-off's setup slack at SS is +6.6 ps, on the `axi_clk` gate's enable from the `axi_phase` input, below the flow's repair margin of 10 ps. The gate stands about 350 ps ahead of the registers on the tree, while the input's budget counts from the mean register arrival. The ECO sessions left 11 endpoints under the margin, and the power recovery swaps no cell on a path below it.
+- The functional paths carry 2,003 hold cells in run 18, against 899 in release 1.1. Which paths took them was not analysed.
+- Sign-off's `rtl` check passes on the final database, where the final stage gives back the net names that buffer removal dropped (`flow/net_names.py`). The intermediate databases keep only the generated names, and the check fails on each of them, as in runs 12 to 14.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
-- Release 1.1 (commit 5ccbc79) is recorded by run 15, which was started in a fresh clone of 6a78fda and moved forward twice, to dd1c565 and 5ccbc79, before the stages that those commits change; its first detailed route was stopped once and started again from the global-route database. Release 1.0 (commit d83446c, run 14) has the same layout and did not pass the `rtl` check. `make formal` is not part of `make signoff`. It was run on the RTL of release 1.1 (at commit 26c53dc) after the release and gave FORMAL PASS in 12 minutes: both equivalence proofs and the counterexample of the check's own fault.
+- The detailed route took 90 minutes in run 18 against 62 in run 16. Run 18 ran it under jemalloc with a 3-thread experiment beside it, so the allocator's own cost is not known.
 - Synthesis varies by a few cells from run to run, so the frozen core size is kept in `flow/config.mk` (`FROZEN_CORE`).
-- Two mutants survive in the default draw and one in the draw of `--seed 2`, within the bars. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `leaf_active` in the sequencer's decision and `two_across` in `tq_trellis` are proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`). The kill of the early Cb cost mutant rests on 5 to 8 cycles of pass timing at two columns. Two mutants of the seed-2 draw in `tq_transform` (a dequantized value of exactly 32,767.5, and a pass-last flag taken a cycle early, which changes only timing) survive without a directed test.
+- In the default draw of sign-off's mutants, 2 of 30 survive in the whole design and 2 of 20 in the control logic, within the bars. A bank clock enable of the sequencer (`bank_clock_enable`) stuck at 1 only opens a macro's clock gate in more cycles, which changes power and no output. `leaf_active` in the sequencer's decision is proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`), as is `two_across` in `tq_trellis`. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. Run 18 ran the default draw only.
+- `make formal` is not part of `make signoff`. On the RTL of release 1.2 (commit 77ee739) it gave FORMAL PASS in 13 minutes (run 18): both equivalence proofs and the counterexample of the check's own fault.
 - The scan flush runs in Verilator, which is two-state, ignores specify blocks, runs the LVT and SLVT flops on the kit's RVT functions and holds `scan_enable` high, so it checks neither X values, nor hold on the scan links, nor a capture cycle. The four-state simulation of the final netlist leaves `scan_out` out, because some chains end on flops that no reset reaches.
