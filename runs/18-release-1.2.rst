@@ -136,7 +136,9 @@ regular expression, which read its backslashes as escapes, and without the
 space that ends an escaped name. Chain 5, ordered by clock branch, holds no
 flop behind a clock gate. Commit bce0345 writes the net back by a function
 with its trailing space, and takes the first register group's gate of chain 5
-or of the chains after it. The whole sign-off has not been run
+or of the chains after it. ``signoff run --only faults`` on run 18's build in
+a clone of bce0345 then passed 13 of 13 items in 1,495 s (SIGNOFF PARTIAL, as
+every run with ``--only``). The whole sign-off has not been run
 again, so release 1.2 is not signed off.
 
 The other checks gave these figures, all within their limits:

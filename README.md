@@ -22,7 +22,8 @@ project's own checks, as `make signoff` runs them. Release 1.2 is not signed off
 passed, and `faults` failed because three of the project's own bad-input
 builds broke on release 1.2's netlist (escaped net names, and a chain with no
 gated flop) instead of planting their faults. Commit bce0345 mends them, and
-the whole sign-off must be run again. The own checks passed.
+`signoff run --only faults` on the same build then passed 13 of 13, but the
+whole sign-off must be run again. The own checks passed.
 
 Release 1.2 takes power and area out of release 1.1 with the same function,
 outline, limits and testbench. Every SRAM macro's clock and five register
@@ -102,10 +103,9 @@ power grid, placement and scan stitching, the floorplan and scan check, and
 `signoff run --early` on the placed database. CI places without timing
 (`GPL_TIMING_DRIVEN=0`), which checks the same constraints, macros, supplies
 and chains in two minutes instead of thirty. A rehearsal of `.ci/run` with an empty
-HOME in a fresh clone of commit a79f538, the first with release 1.2's clock
-gates, passed in 19 minutes on 4 threads beside other runs: design, bench,
-coverage and mutants pass, and the placed netlist fills 52.92% of the frozen
-core with 116,894 cells.
+HOME in a fresh clone of commit bce0345 passed in 20 minutes on 4 threads
+beside a sign-off run: design, bench, coverage and mutants pass, and the
+placed netlist fills 52.92% of the frozen core.
 
     make formal
 
