@@ -126,10 +126,20 @@ master's AXI4-Lite clock is ``clk`` divided by two and rises with the lane's
 AXI4-Lite domain and writes the configuration again.
 
 The timing models relate every arc to ``clk``, the only clock port, the
-AXI4-Lite ports included. Those ports are sampled only at ``axi_clk`` edges, so
-the parent times the paths between the master's AXI4-Lite clock and the lane's
-``s_axi_*`` pins as two-cycle paths of ``clk`` (``set_multicycle_path 2
--setup`` and ``1 -hold``), which is the 1,778 ps period of the master's clock.
+AXI4-Lite ports included. Those ports are sampled and driven only at
+``axi_clk`` edges, so the parent gives the paths between the master's AXI4-Lite
+clock and the lane's ``s_axi_*`` pins the 1,778 ps period of the master's
+clock, with setup and hold on the same edge. In the parent these paths run
+between two clocks. A setup multiplier counts capture-clock periods and a hold
+multiplier counts launch-clock periods unless ``-start`` or ``-end`` is given,
+so the commands name the end that moves (``master_clk`` stands for the
+parent's name of the master's clock)::
+
+  set_multicycle_path 2 -setup -end -from [get_clocks master_clk] -to [get_clocks clk]
+  set_multicycle_path 1 -hold -end -from [get_clocks master_clk] -to [get_clocks clk]
+  set_multicycle_path 2 -setup -start -from [get_clocks clk] -to [get_clocks master_clk]
+  set_multicycle_path 1 -hold -start -from [get_clocks clk] -to [get_clocks master_clk]
+
 Every other port is single-cycle on ``clk``.
 
 Resets
@@ -147,9 +157,11 @@ At power-up, the sequence is as follows:
    pin, so it enters and leaves reset one ``clk`` edge after the pin.
 3. The resets are released in either order. The core leaves reset at the
    second ``clk`` edge at which ``rst_n`` is 1, and the AXI4-Lite domain at the
-   first ``axi_clk`` edge at which ``s_axi_aresetn`` is 1. Ready outputs are
-   still 0 in the first cycle after a reset, so the first transfer completes at
-   the end of the second cycle at the earliest.
+   first ``axi_clk`` edge at which ``s_axi_aresetn`` is 1. The AXI4-Lite
+   readies are 1 in the first ``axi_clk`` cycle after its reset, and
+   ``res_ready`` is 1 in the first ``clk`` cycle after the core reset when the
+   lane is enabled, so the first transfer can complete at the end of that
+   cycle.
 4. The lane makes no prediction request for eight cycles after the core reset.
 5. Software writes every entry of the rate table, which has no reset, while
    ``table_writable`` is 1, then the configuration, and sets ``enable`` last.

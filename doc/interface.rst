@@ -98,13 +98,13 @@ bits                ``res_desc``
 others              reserved, ignored
 ==================  ==================================
 
-The lane takes a leaf's first beat only when it is enabled, its transform array
-has finished every pass of the previous leaf, and the other residual bank is
-free. Once the first beat is taken, the leaf is taken whole, but at the rate
-of the transform array's first row pass, so ``res_ready`` can be 0 between
-the beats of a leaf. With two transform columns it is 0 in about every other
-cycle of the leaf. With four it is 0 for two cycles after the third beat and
-then stays high until the last beat.
+The lane takes a leaf's first beat only when, at the ``clk`` edge before, it
+was enabled, its transform array had finished every pass of the previous leaf,
+and the other residual bank was free. Once the first beat is taken, the leaf is
+taken whole, but at the rate of the transform array's first row pass, so
+``res_ready`` can be 0 between the beats of a leaf. With two transform columns
+it is 0 in about every other cycle of the leaf. With four it is 0 for two
+cycles after the third beat and then stays high until the last beat.
 
 Predictor port
 ==============
@@ -282,7 +282,9 @@ A leaf latches CONTROL, QP, LAMBDA and ENERGY_SCALE as they stand at the
 ``clk`` edge that takes its first beat. A write is visible to a leaf whose
 first beat is taken at least one ``clk`` cycle after the write response
 handshake. A leaf whose first beat is taken at or before the edge that takes
-the write latches the old value. Between the two the order is free. Clearing
+the write latches the old value. Between the two the order is free. A leaf
+whose first beat is taken at the ``clk`` edge after the one at which
+``enable`` clears latches the configuration as it then stands. Clearing
 ``enable`` never cuts a leaf short. A leaf whose first beat has been taken is
 taken whole and finishes with its latched configuration.
 
@@ -331,7 +333,8 @@ AXI4-Lite slave carry on.
    * - residual
      - A beat offered while ``res_ready`` was 1 is taken and discarded.
      - Beats are discarded until one carries ``res_first``, which starts a
-       leaf in bank 0.
+       leaf in bank 0. Between leaves ``res_ready`` is 1 only when a first
+       beat could be taken, so while the lane is disabled these beats wait.
    * - levels
      - A beat offered while ``level_ready`` is 1 is taken and counts as
        delivered. The leaf's stream ends there without ``level_last``.
@@ -347,13 +350,12 @@ AXI4-Lite slave carry on.
        stream ends there.
      - The next leaf's beats follow its first request as usual.
 
-A transfer offered in the first cycle after the core reset is handled
-normally. ``res_ready`` is still 0 in that cycle and rises no earlier than the
-next, so a beat offered in the first cycle is taken at the end of the second
-cycle at the earliest, as an ordinary transfer, and is discarded unless it
-carries ``res_first``. A prediction response in the first cycle has no request
-outstanding and is discarded. ``level_valid`` stays 0 until a new leaf has
-levels.
+A transfer offered in the first cycle after the core reset is handled normally.
+``res_ready`` is 1 in that cycle when the lane is enabled, so a beat offered in
+the first cycle is taken at its end, as an ordinary transfer, and is discarded
+unless it carries ``res_first``. A prediction response in the first cycle has
+no request outstanding and is discarded. ``level_valid`` stays 0 until a new
+leaf has levels.
 
 AXI4-Lite reset alone
 ---------------------
@@ -364,18 +366,22 @@ on any channel completes on the bus but has no further effect. A write taken
 there leaves its register at the reset value and gets no response, and a read
 taken there gets no data. A response taken there is delivered. The
 configuration returns to its reset values at that edge, ``enable`` among
-them. The rate table has no reset and keeps its contents.
+them. The rate table has no reset and keeps its contents. A write whose
+address and data were both taken before that edge has been carried out by it,
+so a RATE entry keeps the new value while the other registers return to their
+reset values, and its response is lost. A write of which only the address or
+only the data was taken is dropped.
 
 The core carries on. A leaf whose first beat is taken at the edge that first
-samples the reset latches the old configuration. For a first beat at the next
-``clk`` edge the order is free, and from the edge after it no leaf is accepted
-until ``enable`` is set again. Accepted leaves finish with their latched
-configuration and the unchanged rate table. The leaf counters keep counting.
+samples the reset latches the old configuration. A first beat can still be
+taken at the next ``clk`` edge, and that leaf latches the reset configuration.
+From the edge after it no leaf is accepted until ``enable`` is set again.
+Accepted leaves finish with their latched configuration and the unchanged rate
+table. The leaf counters keep counting.
 
 In the first ``axi_clk`` cycle after the reset ends ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are still 0. A request offered in that
-cycle is taken at the end of the second cycle at the earliest and completes
-normally.
+``s_axi_wready`` and ``s_axi_arready`` are 1, so a request offered in that
+cycle is taken at its end and completes normally.
 
 When both resets are asserted together, both sets of rules apply.
 
@@ -386,16 +392,17 @@ The clock controller drives ``axi_phase`` high in every other ``clk`` cycle,
 in the cycle before each rising edge of the master's AXI4-Lite clock, from
 power-up on and during either reset too. The lane compares ``axi_phase`` in
 every ``clk`` cycle with its value in the cycle before and sets ``phase_error``
-when they are equal. The comparison starts in the third cycle after a core
-reset ends, so the bit is defined from the first core reset on.
+when they are equal. The first two cycles compared are the last cycle of a
+core reset and the first cycle after it. The bit can be set from the third
+cycle after the reset ends, so it is defined from the first core reset on.
 
 A phase that is high twice in a row gives an ``axi_clk`` cycle of 889 ps, which
-the constraints do not cover, so the state of the register block after it is
-not guaranteed. A phase that is low twice gives a cycle of 2,667 ps, which the
-lane tolerates, but its ``axi_clk`` then no longer matches a master clock that
-kept its period. Software that finds
-``phase_error`` set resets the AXI4-Lite domain and writes the configuration
-again.
+the constraints do not cover, so the state of the AXI4-Lite slave, the
+configuration and the rate table after it is not guaranteed. ``phase_error``,
+which runs on ``clk``, is set. A phase that is low twice gives a cycle of
+2,667 ps, which the lane tolerates, but its ``axi_clk`` then no longer matches a
+master clock that kept its period. Software that finds ``phase_error`` set
+resets the AXI4-Lite domain and writes the configuration again.
 
 Integration notes
 =================

@@ -585,8 +585,9 @@ beat has been taken and its last reconstructed beat sent.
 Acceptance
 ----------
 
-A new leaf is accepted only when the lane is enabled, the array has finished
-every pass of the previous leaf, and the other bank is free. The array can then
+A new leaf is accepted only when, at the ``clk`` edge before, the lane was
+enabled, the array had finished every pass of the previous leaf, and the other
+bank was free. The array can then
 run the new leaf's Cb row pass on its arriving beats, so a leaf's latency
 (counted from its first residual beat) never includes time spent behind
 another leaf in the array, and a source in a sustained stream waits at the port
@@ -751,7 +752,8 @@ An AXI4-Lite reset alone returns the configuration to its reset values, which
 clears the enable bit. The rate table has no reset, so leaves in flight keep
 reading the table they started with. The lane
 finishes the leaves it has accepted with the configuration latched at their
-first beats, and accepts no new leaf until it is enabled again. The interface
+first beats. A leaf can still start at the next ``clk`` edge, with the reset
+configuration, and after that none starts until the lane is enabled again. The interface
 specification gives, for each port, which transfer is taken at the reset edge
 and when transfers resume.
 
