@@ -37,7 +37,7 @@ LOGS = $(BUILD_DIR)/logs
 OPENROAD_COMMON = flow/platform.tcl flow/checks.tcl $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts route eco final check-floorplan early ci signoff clean FORCE \
-  scan-flush xcheck-final trellis-loop targets formal power-breakdown eco-route-local eco-route-local-check
+  scan-flush xcheck-final trellis-loop targets formal power-breakdown hold-cells eco-route-local eco-route-local-check
 all: place
 
 # inputs and settings of each stage
@@ -373,6 +373,12 @@ power-breakdown:
 	for corner in ss tt; do CORNER=$$corner ACTIVITY=$(BUILD_DIR)/signoff/$(DESIGN_TOP)/activity/activity.tcl \
 	  OUTPUT=$(BUILD_DIR)/power/breakdown_$$corner.txt $(OPENROAD) scripts/power_breakdown.tcl \
 	  > $(BUILD_DIR)/power/breakdown_$$corner.log 2>&1 || exit 1; done
+
+# hold cells by the clock branches of the path they repair, at FF in each mode
+hold-cells:
+	@mkdir -p $(BUILD_DIR)/power
+	for mode in func shift; do CORNER=ff ECO_MODE=$$mode $(OPENROAD) scripts/hold_cells_by_clock.tcl \
+	  > $(BUILD_DIR)/power/hold_cells_$$mode.log 2>&1 || exit 1; done
 
 targets:
 	@mkdir -p $(BUILD_DIR)/targets
