@@ -52,51 +52,11 @@ proc net_boxes {net} {
   return $boxes
 }
 
-# wiring by bin
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  array unset touched
-  foreach shape [wire_shapes [$net getWire]] {
-    cover touched [shape_box $shape] 0
-  }
-  foreach key [array names touched] {
-    lappend occupants($key) $net
-  }
-}
-puts "eco: wiring of [array size occupants] bins read, [expr {[clock seconds] - $start}] s"
-
-# margins
-# The router repairs a marker in workers of 7 gcells that hold it, and there it may rip up and
-# route again every net of the marker, so a neighbour of a new wire can change up to a worker's
-# width away from it. New wires run within about 1 um of their nets' pins and guides. Every net
-# within that reach and 1 um more is routed as an ordinary net, since the router checks corner
-# spacing and end of line against ordinary nets only, and the special wiring starts beyond. Most
-# repairs stay close, so a net starts with a reach of 1 um, and each pass that leaves it for the
-# next doubles its reach, up to a worker's width.
-set grid [lsort -integer [[$block getGCellGrid] getGridX]]
-set worker [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
-set clearance [$block micronsToDbu 1.0]
-set attempts [dict create]
-if {[file exists $reports/eco_route_deferred.txt]} {
-  set handle [open $reports/eco_route_deferred.txt]
-  foreach line [split [string trim [read $handle]] \n] {
-    regexp {^\S+ (\S+)} $line -> name
-    dict incr attempts $name
-  }
-  close $handle
-}
-proc core_margin {net} {
-  global attempts worker clearance
-  set tries [expr {[dict exists $attempts [$net getName]] ? [dict get $attempts [$net getName]] : 0}]
-  return [expr {2 * $clearance + min($worker, $clearance << $tries)}]
-}
-
 # group
-# The nets without wires are taken from west to east until their windows, the cores and 1 um
-# around, cover ECO_ROUTE_AREA. The router keeps the state of every worker of a batch until the
-# batch ends, so its memory follows the wiring and cells in the scratch copy. Every net with
-# wiring in a core is kept whole, with the cells of all its pins, since the router takes a net
-# with an open for a fault of its own (DRT-0206). Beyond the window it meets no other wiring.
+# The nets without wires are taken from west to east until their windows cover ECO_ROUTE_AREA.
+# The router keeps the state of every worker of a batch until the batch ends, so its memory
+# follows the wiring held in the scratch copy, and a window over a third of the die took more
+# than 8 GB.
 set waiting {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -107,17 +67,14 @@ foreach net [$block getNets] {
     lappend waiting [list [expr {[$box xMin] + [$box xMax]}] $net]
   }
 }
+set margin [$block micronsToDbu 2.0]
 set limit [expr {int($::env(ECO_ROUTE_AREA))}]
 set group {}
-set neighbours [dict create]
-array set core {}
-array set window {}
 foreach item [lsort -integer -index 0 $waiting] {
   set net [lindex $item 1]
-  set margin [core_margin $net]
   array unset candidate
   foreach box [net_boxes $net] {
-    cover candidate $box [expr {$margin + $clearance}]
+    cover candidate $box $margin
   }
   set added 0
   foreach key [array names candidate] {
@@ -127,126 +84,223 @@ foreach item [lsort -integer -index 0 $waiting] {
   }
   if {[llength $group] && [array size window] + $added > $limit} break
   array set window [array get candidate]
-  array unset candidate
-  foreach box [net_boxes $net] {
-    cover candidate $box $margin
-  }
-  foreach key [array names candidate] {
-    if {[info exists core($key)]} continue
-    set core($key) 1
-    if {![info exists occupants($key)]} continue
-    foreach other $occupants($key) {
-      dict set neighbours $other 1
-    }
-  }
   lappend group $net
 }
-puts "eco: pass $pass on $input.odb, [llength $group] of [llength $waiting] nets without wires, core [array size core] um2,\
-  window [array size window] um2, [dict size $neighbours] neighbours routed with them"
+puts "eco: pass $pass on $input.odb, [llength $group] of [llength $waiting] nets without wires, window [array size window] um2"
 if {![llength $group]} {
   write_db $::env(BUILD_DIR)/eco_routed.odb
   file delete $reports/eco_route_pending.txt
   exit
 }
 
-# A wire that the detailed route cut in two over a pin of its own net, one piece ending flush,
-# takes that pin into a repair worker that may hold none of its access points (DRT-1231). The
-# pass then stops and runs again with that net held.
-set no_access $reports/eco_route_local_no_access.txt
-set stopped [dict create]
-if {[file exists $no_access]} {
-  set handle [open $no_access]
-  foreach pin [split [string trim [read $handle]] \n] {
-    regexp {^(.*)/([^/]+)$} $pin -> instance terminal
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL"} {
-      utl::error FLW 51 "$pin from $no_access is not in $input.odb"
-    }
-    set net [[$inst findITerm $terminal] getNet]
-    if {[dict exists $neighbours $net]} {
-      dict unset neighbours $net
-      dict set stopped $net 1
-      puts "eco: neighbour held as special wiring: [$net getName], $pin stopped a pass without access point"
-    }
+# A new wire must keep 1 um inside the window, so that it meets no wire that was left out.
+array set inner {}
+foreach net $group {
+  foreach box [net_boxes $net] {
+    cover inner $box [$block micronsToDbu 1.0]
   }
-  close $handle
 }
 
 # held wiring
-# A net whose wiring lies wholly in the window is routed as an ordinary net too. The wiring in the
-# window of the other nets is held as special wiring, which the router takes as fixed and never
-# rips up, and the other nets without wires wait for a later pass.
+# Wiring in the window is held as special wiring, which the router takes as fixed and never rips
+# up. None of its pins then enters a worker as a pin of a routed net, as the pins of untouched
+# nets did with DRT-1231 when the whole die was routed again. The other nets without wires wait
+# for a later pass.
 set routed [dict create]
 foreach net $group {
   dict set routed $net 1
 }
-set before [dict create]
-foreach net [dict keys $neighbours] {
-  dict set before $net [list [wire_words [$net getWire]] [wire_shapes [$net getWire]]]
+
+# Where a net kept a marker in two passes, the held wiring within 1 um of those markers is drawn as
+# it is in later passes, as in run 17, since the longer ends also stand in the way of some routes
+# that the rules allow.
+array set plain {}
+if {[file exists $reports/eco_route_plain.txt]} {
+  set handle [open $reports/eco_route_plain.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    cover plain $line [$block micronsToDbu 1.0]
+  }
+  close $handle
 }
-set touching [dict create]
-foreach key [array names window] {
-  if {[info exists occupants($key)]} {
-    foreach net $occupants($key) {
-      dict set touching $net 1
+
+# pins of routed nets
+# A line end is never drawn over a pin of a routed net, nor over the pad of an access via on the
+# layers next to it. The pads of the kit's vias reach at most half a wire width beyond the pin
+# they land on.
+set tech [[ord::get_db] getTech]
+array set clear {}
+proc keep_clear {layer box} {
+  global tech clear bin
+  set level [$layer getRoutingLevel]
+  if {!$level} return
+  lassign $box x1 y1 x2 y2
+  foreach step {-1 0 1} {
+    set target [$tech findRoutingLayer [expr {$level + $step}]]
+    if {$target eq "NULL"} continue
+    set reach [expr {$step ? [$target getWidth] / 2 : 0}]
+    set grown [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    for {set i [expr {[lindex $grown 0] / $bin}]} {$i <= [lindex $grown 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $grown 1] / $bin}]} {$j <= [lindex $grown 3] / $bin} {incr j} {
+        lappend clear([$target getName],$i,$j) $grown
+      }
     }
   }
 }
-set held 0
-set enclosed 0
-array set holding {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed $net] || [dict exists $neighbours $net]} continue
-  if {[$net getWire] ne "NULL" && [dict exists $touching $net]} {
-    set shapes [wire_shapes [$net getWire]]
-    set whole [expr {![dict exists $stopped $net]}]
-    foreach shape $shapes {
-      if {$whole && ![inside window [shape_box $shape] 1]} {
-        set whole 0
+foreach net $group {
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      keep_clear $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        keep_clear [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {$whole} {
-      dict set neighbours $net 1
-      dict set before $net [list [wire_words [$net getWire]] $shapes]
-      incr enclosed
-      continue
+  }
+}
+
+# line ends
+# The router keeps plain spacing from special wiring but checks no corner spacing against it. So on
+# M2 and M3 each held line end is drawn 12 nm longer and 2 nm wider on either side in the scratch
+# copy: a new shape that comes within 20 nm of the end's corners on the next track then stands
+# within 18 nm of the drawn end, which is plain spacing (derivation in run 21). M4 to M7 are left
+# as they are, since a shape of 25 nm or more there takes the wide spacing of 72 nm.
+set line_ends {M2 {12 2} M3 {12 2}}
+
+proc point_covered {boxes x y} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
     }
+  }
+  return 0
+}
+
+# An extension stops short of the cleared boxes of routed pins, and an end inside one keeps its shape.
+proc clip_end {name box along sense} {
+  global clear bin
+  lassign $box x1 y1 x2 y2
+  set index [expr {$along eq "x" ? 0 : 1}]
+  set end [expr {$sense > 0 ? [lindex $box [expr {$index + 2}]] : [lindex $box $index]}]
+  set base [expr {$sense > 0 ? [lindex $box $index] : [lindex $box [expr {$index + 2}]]}]
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![info exists clear($name,$i,$j)]} continue
+      foreach other $clear($name,$i,$j) {
+        lassign $other u1 v1 u2 v2
+        if {$u2 <= $x1 || $u1 >= $x2 || $v2 <= $y1 || $v1 >= $y2} continue
+        set near [expr {$sense > 0 ? [lindex $other $index] : [lindex $other [expr {$index + 2}]]}]
+        if {$sense > 0 ? $near <= $base : $near >= $base} {
+          return {}
+        }
+        set end [expr {$sense > 0 ? min($end, $near) : max($end, $near)}]
+      }
+    }
+  }
+  if {$end == $base} {
+    return {}
+  }
+  lset box [expr {$sense > 0 ? $index + 2 : $index}] $end
+  return $box
+}
+
+proc line_end_boxes {net shapes} {
+  global line_ends tech plain
+  set by_layer [dict create]
+  foreach box [layer_boxes $shapes] {
+    dict lappend by_layer [lindex $box 0] [lrange $box 1 4]
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      dict lappend by_layer [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set extensions {}
+  set clipped 0
+  dict for {name boxes} $by_layer {
+    if {![dict exists $line_ends $name]} continue
+    lassign [dict get $line_ends $name] length side
+    set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {($horizontal ? $y2 - $y1 : $x2 - $x1) > $width} continue
+      foreach sense {-1 1} {
+        set edge [expr {$horizontal ? ($sense > 0 ? $x2 : $x1) : ($sense > 0 ? $y2 : $y1)}]
+        set far [expr {$edge + $sense * $length}]
+        if {$horizontal} {
+          if {[point_covered $boxes [expr {$edge + $sense}] [expr {($y1 + $y2) / 2}]]} continue
+          set extension [list [expr {min($edge, $far)}] [expr {$y1 - $side}] [expr {max($edge, $far)}] [expr {$y2 + $side}]]
+        } else {
+          if {[point_covered $boxes [expr {($x1 + $x2) / 2}] [expr {$edge + $sense}]]} continue
+          set extension [list [expr {$x1 - $side}] [expr {min($edge, $far)}] [expr {$x2 + $side}] [expr {max($edge, $far)}]]
+        }
+        if {[inside plain $extension]} {
+          incr clipped
+          continue
+        }
+        set kept [clip_end $name $extension [expr {$horizontal ? "x" : "y"}] $sense]
+        if {$kept ne $extension} {
+          incr clipped
+        }
+        if {[llength $kept]} {
+          lappend extensions [list $layer {*}$kept]
+        }
+      }
+    }
+  }
+  return [list $extensions $clipped]
+}
+
+set holding [dict create]
+set held 0
+set extended 0
+set clipped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed $net]} continue
+  dict set holding $net 1
+  if {[$net getWire] ne "NULL"} {
     set swire NULL
-    foreach shape $shapes {
-      set box [shape_box $shape]
-      if {![inside window $box]} continue
+    set inner_shapes {}
+    foreach shape [wire_shapes [$net getWire]] {
+      if {![inside window [shape_box $shape]]} continue
       if {$swire eq "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
         incr held
       }
       odb::dbSBox_create $swire {*}$shape NONE
-      cover holding $box 0
+      lappend inner_shapes $shape
     }
-  }
-  if {[$net getWire] ne "NULL"} {
+    if {$swire ne "NULL"} {
+      lassign [line_end_boxes $net $inner_shapes] extensions cut
+      foreach box $extensions {
+        odb::dbSBox_create $swire {*}$box NONE
+      }
+      incr extended [llength $extensions]
+      incr clipped $cut
+    }
     odb::dbWire_destroy [$net getWire]
   }
   $net clearGuides
   $net setSpecial
 }
+puts "eco: $extended held line ends drawn longer, $clipped of them clipped or kept at pins of routed nets"
 
 # cells away from the window
-set kept [dict create]
-foreach net [dict keys $neighbours] {
-  foreach iterm [$net getITerms] {
-    dict set kept [$iterm getInst] 1
-  }
-}
 set dropped 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] || [dict exists $kept $inst]
-      || [inside window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+  if {[[$inst getMaster] isBlock] || [inside window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
   odb::dbInst_destroy $inst
   incr dropped
 }
-puts "eco: $enclosed more nets inside the window routed as ordinary nets, $held nets held, $dropped cells left out,\
-  [expr {[clock seconds] - $start}] s"
+puts "eco: $held nets held, $dropped cells left out, [expr {[clock seconds] - $start}] s"
 
 # route
 # The detailed route left its access points in the database, and the router crashes when it
@@ -257,133 +311,76 @@ foreach iterm [$block getITerms] {
   $iterm clearPrefAccessPoints
 }
 set report $reports/eco_route_drc_$pass.rpt
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
-} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins]} {
-    error $message
-  }
-  set handle [open $no_access a]
-  foreach {line pin} $pins {
-    puts $handle $pin
-  }
-  close $handle
-  utl::error FLW 50 "pins without access point, listed in $no_access for the next attempt of pass $pass"
-}
-
-# changes
-# A neighbour counts as changed when its new wiring and its old one do not cover each other on
-# every layer, so a wire that the router only wrote again in other words stays as it was.
-set changes [dict create]
-foreach net [dict keys $neighbours] {
-  lassign [dict get $before $net] words shapes
-  if {[$net getWire] ne "NULL" && [wire_words [$net getWire]] eq $words} continue
-  set old [layer_boxes $shapes]
-  set new [expr {[$net getWire] eq "NULL" ? {} : [layer_boxes [wire_shapes [$net getWire]]]}]
-  set added [uncovered $new $old]
-  set removed [uncovered $old $new]
-  if {[llength $added] || [llength $removed]} {
-    dict set changes $net [list $added $removed]
-  }
-}
-foreach net $group {
-  if {[$net getWire] ne "NULL"} {
-    dict set changes $net [list [layer_boxes [wire_shapes [$net getWire]]] {}]
-  }
-}
+detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
 
 # markers
+# A net of the group with a marker left is routed again in the next pass. One that had a marker
+# in an earlier pass too frees the untouched nets of its markers: their wires are taken off, and
+# the next pass routes them with it, because a held wire over a pin of a new cell cannot be
+# routed round.
 set handle [open $report]
-set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} [read $handle]]
+set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([^,]*), ([^)]*)\) - \(([^,]*), ([^)]*)\)} [read $handle]]
 close $handle
-set rejected [dict create]
-set untouched 0
-foreach {marker type sources} $markers {
-  set ours 0
+set earlier [dict create]
+if {[file exists $reports/eco_route_deferred.txt]} {
+  set handle [open $reports/eco_route_deferred.txt]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set earlier $name 1
+  }
+  close $handle
+}
+set deferred [dict create]
+set released [dict create]
+set stubborn {}
+foreach {marker type sources x1 y1 x2 y2} $markers {
+  set ours {}
+  set theirs {}
   foreach source [split $sources " "] {
-    if {![string match net:* $source]} continue
     set net [$block findNet [string range $source 4 end]]
-    if {$net eq "NULL"} {
-      utl::error FLW 35 "a route marker names $source, which is not in the database, listed in $report"
-    }
-    if {[dict exists $changes $net] || [dict exists $routed $net]} {
-      dict set rejected $net "marker, $type"
-      set ours 1
-    }
-  }
-  if {!$ours} {
-    incr untouched
-  }
-}
-
-# A changed wire must keep 1 um inside the window and 1 um from held wiring, or it may meet
-# wiring that the scratch copy left out or that the router did not check it against.
-dict for {net change} $changes {
-  if {[dict exists $rejected $net]} continue
-  foreach box [lindex $change 0] {
-    lassign $box layer x1 y1 x2 y2
-    set grown [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
-    if {![inside window $grown 1] || [inside holding $grown]} {
-      dict set rejected $net "changed on $layer at ([$block dbuToMicrons $x1] [$block dbuToMicrons $y1]) near held wiring"
-      break
+    if {![string match net:* $source] || $net eq "NULL"} continue
+    if {[dict exists $routed $net]} {
+      lappend ours $net
+    } elseif {[dict exists $holding $net]} {
+      lappend theirs $net
     }
   }
-}
-
-# A neighbour whose change is rejected keeps its old wires. Every other change within 1 um of its
-# old or new wiring is then rejected too, since it was routed against wiring that will not be there.
-set pending [dict keys $rejected]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {![dict exists $neighbours $net] || ![dict exists $changes $net]} continue
-  array unset disturbed
-  lassign [dict get $changes $net] added removed
-  foreach box [concat $added $removed] {
-    cover disturbed [lrange $box 1 4] $clearance
+  if {![llength $ours]} {
+    utl::error FLW 35 "a route marker on no routed net ($sources), listed in $report"
   }
-  dict for {other change} $changes {
-    if {[dict exists $rejected $other]} continue
-    foreach box [lindex $change 0] {
-      if {[inside disturbed [lrange $box 1 4]]} {
-        dict set rejected $other "next to [$net getName], set back"
-        lappend pending $other
-        break
+  foreach net $ours {
+    dict set deferred $net 1
+    if {[dict exists $earlier [$net getName]]} {
+      foreach other $theirs {
+        dict set released $other "$type with [$net getName]"
       }
+      lappend stubborn [list [$block micronsToDbu $x1] [$block micronsToDbu $y1] [$block micronsToDbu $x2] [$block micronsToDbu $y2]]
     }
   }
 }
-set deferred {}
-set rewired {}
-foreach net $group {
-  if {[dict exists $rejected $net] || [$net getWire] eq "NULL"} {
-    lappend deferred $net
-  }
+puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 7}] markers on [dict size $deferred] nets, [dict size $released] untouched nets freed, [expr {[clock seconds] - $start}] s"
+if {[dict size $deferred] == [llength $group] && ![dict size $released]} {
+  utl::error FLW 36 "every net of the pass has a route marker, listed in $report"
 }
-dict for {net change} $changes {
-  if {[dict exists $neighbours $net]} {
-    if {[dict exists $rejected $net]} {
-      puts "eco: [$net getName] keeps its old wires: [dict get $rejected $net]"
-    } else {
-      lappend rewired $net
-    }
-  }
-}
-puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 3}] markers, $untouched of them on untouched nets only,\
-  [llength $deferred] nets left for the next pass, [llength $rewired] neighbours with new wires, [expr {[clock seconds] - $start}] s"
 set handle [open $reports/eco_route_deferred.txt a]
-foreach net $deferred {
-  set reason [expr {[dict exists $rejected $net] ? [dict get $rejected $net] : "no route"}]
-  puts $handle "$pass [$net getName] $reason"
-  puts "eco: [$net getName] left for the next pass: $reason"
+foreach net [dict keys $deferred] {
+  puts $handle [$net getName]
 }
 close $handle
-if {[llength $deferred] == [llength $group]} {
-  utl::error FLW 36 "no net of the pass is routed clean, markers listed in $report"
+set handle [open $reports/eco_route_plain.txt a]
+foreach box $stubborn {
+  puts $handle $box
+}
+close $handle
+foreach net $group {
+  if {[dict exists $deferred $net]} continue
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 49 "[$net getName] has no route"
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    if {![inside inner [shape_box $shape] 1]} {
+      utl::error FLW 37 "[$net getName] is routed outside the held wiring at [shape_box $shape]"
+    }
+  }
 }
 
 # splice
@@ -474,10 +471,9 @@ proc same_wire {source copy} {
 set copy [odb::dbDatabase_create]
 odb::read_db $copy $::env(BUILD_DIR)/$input.odb
 set target [[$copy getChip] getBlock]
-set spliced 0
 set handle [open $reports/eco_route_nets.txt a]
 foreach net $group {
-  if {$net in $deferred} continue
+  if {[dict exists $deferred $net]} continue
   set destination [$target findNet [$net getName]]
   if {[$destination getWire] ne "NULL"} {
     utl::error FLW 45 "[$net getName] has wires in $input.odb"
@@ -487,28 +483,22 @@ foreach net $group {
     utl::error FLW 46 "[$net getName]: the copied wire differs from the routed one"
   }
   puts $handle [$net getName]
-  incr spliced
 }
 close $handle
-
-# Each neighbour with new wires is listed with the pass, for the check.
+# The check allows a freed net new wires, by the list of nets routed again.
 set handle [open $reports/eco_route_rerouted.txt a]
-foreach net $rewired {
+dict for {net reason} $released {
   set destination [$target findNet [$net getName]]
-  odb::dbWire_destroy [$destination getWire]
-  copy_wire [$net getWire] $destination
-  if {![same_wire [$net getWire] [$destination getWire]]} {
-    utl::error FLW 46 "[$net getName]: the copied wire differs from the routed one"
+  if {[$destination getWire] ne "NULL"} {
+    odb::dbWire_destroy [$destination getWire]
   }
-  lassign [dict get $changes $net] added removed
   puts $handle "$pass [$net getName]"
-  puts "eco: [$net getName] routed again, [llength $added] boxes added and [llength $removed] taken off"
+  puts "eco: wires of [$net getName] taken off for a marker, $reason"
 }
 close $handle
 odb::write_db $copy $::env(BUILD_DIR)/eco_routed.odb
-set left [expr {[llength $waiting] - $spliced}]
-puts "eco: $spliced nets spliced into eco_routed.odb with [llength $rewired] neighbours, $left nets left,\
-  [expr {[clock seconds] - $start}] s"
+set left [expr {[llength $waiting] - [llength $group] + [dict size $deferred] + [dict size $released]}]
+puts "eco: [expr {[llength $group] - [dict size $deferred]}] nets spliced into eco_routed.odb, $left nets left, [expr {[clock seconds] - $start}] s"
 if {$left} {
   set handle [open $reports/eco_route_pending.txt w]
   puts $handle $left
