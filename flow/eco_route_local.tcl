@@ -111,17 +111,26 @@ foreach net $group {
   dict set routed $net 1
 }
 
-# Where a net kept a marker in two passes, the held wiring within 1 um of those markers is drawn as
-# it is in later passes, as in run 17, since the longer ends also stand in the way of some routes
-# that the rules allow.
-array set plain {}
-if {[file exists $reports/eco_route_plain.txt]} {
-  set handle [open $reports/eco_route_plain.txt]
-  foreach line [split [string trim [read $handle]] \n] {
-    cover plain $line [$block micronsToDbu 1.0]
+# A net left over in two passes is routed next with the held wiring of its window drawn as it is,
+# as in run 17. The longer ends also stand in the way of some routes that the rules allow, and
+# drawn longer only around the markers, the nets freed for them kept freeing more (run 21).
+set leftovers [dict create]
+if {[file exists $reports/eco_route_deferred.txt]} {
+  set handle [open $reports/eco_route_deferred.txt]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict incr leftovers $name
   }
   close $handle
 }
+array set plain {}
+foreach net $group {
+  if {[dict exists $leftovers [$net getName]] && [dict get $leftovers [$net getName]] >= 2} {
+    foreach box [net_boxes $net] {
+      cover plain $box $margin
+    }
+  }
+}
+puts "eco: [array size plain] um2 of held wiring drawn as it is around nets left over twice"
 
 # pins of routed nets
 # A line end is never drawn over a pin of a routed net, nor over the pad of an access via on the
@@ -241,10 +250,7 @@ proc line_end_boxes {net shapes} {
           if {[point_covered $boxes [expr {($x1 + $x2) / 2}] [expr {$edge + $sense}]]} continue
           set extension [list [expr {$x1 - $side}] [expr {min($edge, $far)}] [expr {$x2 + $side}] [expr {max($edge, $far)}]]
         }
-        if {[inside plain $extension]} {
-          incr clipped
-          continue
-        }
+        if {[inside plain $extension]} continue
         set kept [clip_end $name $extension [expr {$horizontal ? "x" : "y"}] $sense]
         if {$kept ne $extension} {
           incr clipped
@@ -319,7 +325,7 @@ detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
 # the next pass routes them with it, because a held wire over a pin of a new cell cannot be
 # routed round.
 set handle [open $report]
-set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([^,]*), ([^)]*)\) - \(([^,]*), ([^)]*)\)} [read $handle]]
+set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} [read $handle]]
 close $handle
 set earlier [dict create]
 if {[file exists $reports/eco_route_deferred.txt]} {
@@ -331,8 +337,7 @@ if {[file exists $reports/eco_route_deferred.txt]} {
 }
 set deferred [dict create]
 set released [dict create]
-set stubborn {}
-foreach {marker type sources x1 y1 x2 y2} $markers {
+foreach {marker type sources} $markers {
   set ours {}
   set theirs {}
   foreach source [split $sources " "] {
@@ -353,22 +358,16 @@ foreach {marker type sources x1 y1 x2 y2} $markers {
       foreach other $theirs {
         dict set released $other "$type with [$net getName]"
       }
-      lappend stubborn [list [$block micronsToDbu $x1] [$block micronsToDbu $y1] [$block micronsToDbu $x2] [$block micronsToDbu $y2]]
     }
   }
 }
-puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 7}] markers on [dict size $deferred] nets, [dict size $released] untouched nets freed, [expr {[clock seconds] - $start}] s"
+puts "eco: [llength $group] nets routed, [expr {[llength $markers] / 3}] markers on [dict size $deferred] nets, [dict size $released] untouched nets freed, [expr {[clock seconds] - $start}] s"
 if {[dict size $deferred] == [llength $group] && ![dict size $released]} {
   utl::error FLW 36 "every net of the pass has a route marker, listed in $report"
 }
 set handle [open $reports/eco_route_deferred.txt a]
 foreach net [dict keys $deferred] {
   puts $handle [$net getName]
-}
-close $handle
-set handle [open $reports/eco_route_plain.txt a]
-foreach box $stubborn {
-  puts $handle $box
 }
 close $handle
 foreach net $group {
