@@ -111,6 +111,7 @@ foreach net $group {
   dict set routed $net 1
 }
 
+# nets left over twice
 # A net left over in two passes is routed next with the held wiring of its window drawn as it is,
 # as in run 17. The longer ends also stand in the way of some routes that the rules allow, and
 # drawn longer only around the markers, the nets freed for them kept freeing more (run 21).
@@ -174,7 +175,7 @@ foreach net $group {
 # line ends
 # The router keeps plain spacing from special wiring but checks no corner spacing against it. So on
 # M2 and M3 each held line end is drawn 12 nm longer and 2 nm wider on either side in the scratch
-# copy: a new shape that comes within 20 nm of the end's corners on the next track then stands
+# copy. A new shape that comes within 20 nm of the end's corners on the next track then stands
 # within 18 nm of the drawn end, which is plain spacing (derivation in run 21). M4 to M7 are left
 # as they are, since a shape of 25 nm or more there takes the wide spacing of 72 nm.
 set line_ends {M2 {12 2} M3 {12 2}}

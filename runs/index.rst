@@ -203,6 +203,16 @@ area after the stage, macros excluded.
      - 0
      -
      -
+   * - 21
+     - b41cb8f
+     - ECO route by passes with held line ends drawn longer, 24 passes, on a new build's repaired database
+     -
+     -
+     -
+     -
+     - 65
+     -
+     -
 
 Run 08 is the lane at two transform columns. Its figures are the flow's view
 after global routing, with global-route parasitics and both corners in one
@@ -240,6 +250,11 @@ Run 19 takes release 1.2's repaired database through the ECO route by passes
 with each group's neighbours routed as ordinary nets. It was stopped after
 three passes, which routed 23 of the 384 nets without wires, and its DRC count
 is the check's markers on the 25 nets with new wires.
+Run 21 takes the repaired database of a new build of commit 44d885d through
+the ECO route by passes with the held wiring's line ends on M2 and M3 drawn
+longer in the scratch copies. It stopped at the limit of 24 passes with every
+net without wires routed and 20 freed untouched nets left without wires, and
+its DRC count is the check's markers on the 494 nets with new wires.
 
 Records:
 
@@ -262,3 +277,4 @@ Records:
 * ``17-local-eco-route.rst``
 * ``18-release-1.2.rst``
 * ``19-eco-route-window.rst``
+* ``21-eco-route-line-ends.rst``

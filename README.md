@@ -170,7 +170,7 @@ about 10 GB and its fault builds more.
 
 ## Open items
 
-- The ECO route still works over the whole die: 82 minutes for the 384 nets that the repair sessions left without wires in run 18, against release 1.2's target of the changed nets only. It no longer stops on DRT-1231, since it first joins the wires that the detailed route left cut over a pin of their own net (run 17 found the cause). Two routes of the changed nets alone missed their check: with the wiring around them held as special wiring (run 17, 90 markers on the new wires, mostly corner spacing, which the router does not check against special wiring), and with their neighbourhood routed again (run 19, 23 of 384 nets in 45 minutes within an 8 GB memory group, stopped). The item stands in `signoff/pending` under `eco_route`.
+- The ECO route still works over the whole die: 82 minutes for the 384 nets that the repair sessions left without wires in run 18, against release 1.2's target of the changed nets only. It no longer stops on DRT-1231, since it first joins the wires that the detailed route left cut over a pin of their own net (run 17 found the cause). Three routes of the changed nets alone missed their check: with the wiring around them held as special wiring (run 17, 90 markers on the new wires, mostly corner spacing, which the router does not check against special wiring), with their neighbourhood routed again (run 19, 23 of 384 nets in 45 minutes within an 8 GB memory group, stopped), and with the held line ends on M2 and M3 drawn longer so that the router sees the corner rule (run 21). Run 21 left 12 markers on the 415 nets routed that way, but the untouched nets freed for a marker kept freeing more, and it stopped at its 24th pass with 20 of them without wires and 65 markers on new wires, most of them where it had gone back to run 17's drawing. The item stands in `signoff/pending` under `eco_route`.
 - Sign-off's setup slack at SS is +6.6 ps, on the `axi_clk` gate's enable from the `axi_phase` input, below the flow's repair margin of 10 ps. The gate stands about 350 ps ahead of the registers on the tree, while the input's budget counts from the mean register arrival. The ECO sessions left 11 endpoints under the margin, and the power recovery swaps no cell on a path below it.
 - The functional paths carry 2,003 hold cells in run 18, against 899 in release 1.1. Which paths took them was not analysed.
 - Sign-off's `rtl` check passes on the final database, where the final stage gives back the net names that buffer removal dropped (`flow/net_names.py`). The intermediate databases keep only the generated names, and the check fails on each of them, as in runs 12 to 14.
