@@ -62,7 +62,7 @@ named by their ``+test`` argument.
    "L13", "Scan links in release 1.1. The chains were stitched at placement, before the clock tree existed, so a link could join flip-flops on different branches of the tree, and such a link misses hold at FF by the derate on about 230 ps of insertion. Run 16 counted 3,794 hold cells on links across leaf clock nets, none on links within one, and 899 on functional paths.", "serious", "The ``scan_reorder`` stage orders each chain again on the built tree by clock branch, keeping the 16 balanced chains, their ``scan_out`` ends and the shift budget. The scan flush and the scan-order view take the order from ``scan_reorder.v``.", "run 18: hold cells by path (``make power-breakdown``), the scan flush"
    "L14", "Flavours in release 1.1. The libraries held LVT and SLVT only, so every cell off the critical paths was LVT or SLVT: 3.69 mW of leakage at SS in run 16, 2.40 mW of it in the standard cells.", "minor", "The libraries hold RVT in every session, and the ``power_recovery`` stage after the ECO route moves cells with setup slack to spare one flavour slower (specification, Cell flavours).", "run 18: the ``power_recovery`` reports and sign-off in both modes"
    "L15", "Route memory. Run 16's detailed route peaked at 42.5 GB and its ECO route at 45.0 GB on a machine of 47 GB without swap. The router frees each batch of route workers, but glibc's allocator kept the pages: on release 1.1's global route the first iteration held 29.8 GB at 30% of the workers, where under jemalloc the same route fell back to 8.0 GB.", "serious", "The route stages run under jemalloc, and the Makefile stops when the library is missing.", "run 18: peak memory of every stage"
-   "L16", "The ECO route works over the whole die for a few hundred changed nets (76 minutes in run 16), and its first attempt stops on DRT-1231 at the D pin of ``g_slot[7].g_lane[1].vector_low_value[6]``, a net that no repair session touched.", "serious", "The cause is a wire that the detailed route leaves cut into two collinear flush-ended pieces over a pin of its own net (run 17). The ECO route joins such pieces before it routes, and routes in one attempt. Routes of the changed nets alone, with the wiring around them held (run 17) or with their neighbourhood routed again (run 19), do not yet pass their check, so the whole-die ECO route stays and the target is listed as open.", "run 17, run 19; the ECO route of run 18"
+   "L16", "The ECO route works over the whole die for a few hundred changed nets (76 minutes in run 16), and its first attempt stops on DRT-1231 at the D pin of ``g_slot[7].g_lane[1].vector_low_value[6]``, a net that no repair session touched.", "serious", "The cause is a wire that the detailed route leaves cut into two collinear flush-ended pieces over a pin of its own net (run 17). The ECO route joins such pieces before it routes, and routes in one attempt. Routes of the changed nets alone, with the wiring around them held (run 17), with their neighbourhood routed again (run 19) or with the held line ends drawn longer (run 21), do not pass their check, so the whole-die ECO route stays and the target is listed as open.", "runs 17, 19 and 21; the ECO route of runs 18 and 20"
    "L17", "The layout picture drew most of the die as other cells, because flat synthesis gave the cells generated names, so the data flow could not be read from it.", "minor", "Synthesis keeps each cell's instance path in its name (``flow/netlist_names.py``), and the picture gives every cell its unit by name, else by its connections.", "the layout picture of run 18"
    "V3", "``tests/unit/tq_registers_tb.sv`` compared outputs before the first reset edge, so it failed on a correct design and was left out of CI.", "minor", "The bench checks outputs only after reset, and it runs in ``tests/unit/run.sh``.", "the unit benches in CI"
 

@@ -9,11 +9,10 @@ pins are on M9 over an M8 mesh, and every layer from M1 to M7 is obstructed
 over the whole die. The lane has one clock input, ``clk``, from which it gates
 its own AXI4-Lite clock, and two synchronous resets.
 
-Release 1.2 is not signed off: its sign-off run (run 18) passed every check
-but ``faults``, whose fault builds of the project's own checks broke on the
-new netlist and are mended, and the whole run must be repeated. The views are those of release 1.2, built by ``make
-handoff`` from a clean checkout of commit 77ee739 (run 18), and the figures
-below are run 18's. Release 1.2 has the pins, the outline, the supply pins
+Release 1.2 is signed off (run 20, SIGNOFF PASS). The views are those of
+release 1.2, built by ``make handoff`` from a clean checkout of commit 77ee739
+(run 18) and again, byte for byte the same, from one of commit 44d885d (run
+20), and the figures below are theirs. Release 1.2 has the pins, the outline, the supply pins
 and the port budgets of release 1.1. It gates the clock of every SRAM and of
 five register groups, orders the scan chains on the built clock tree and uses
 RVT cells, so its timing models, clock arrivals and power differ. The limits

@@ -1121,6 +1121,7 @@ Change history
        RVT among them (Cell flavours). The routes run under jemalloc, the ECO
        route joins the wires that the detailed route leaves cut over a pin of
        their own net, and the final stage leaves a port's name to its port.
-       Built from a clean checkout (run 18), whose sign-off ended in
-       SIGNOFF FAIL on its faults check alone, so the release is not signed
-       off (run 18).
+       Built from a clean checkout (run 18), whose sign-off failed on the
+       fault builds of the project's own checks alone. Built again from a
+       clean checkout with the same layout (run 20), whose sign-off ended in
+       SIGNOFF PASS.

@@ -203,6 +203,16 @@ area after the stage, macros excluded.
      - 0
      -
      -
+   * - 20
+     - b41cb8f
+     - whole sign-off, release 1.2 (SIGNOFF PASS)
+     - +6.6
+     - 0.00
+     - 5.6
+     - 0
+     - 0
+     - 125,047
+     - 18,109
    * - 21
      - b41cb8f
      - ECO route by passes with held line ends drawn longer, 24 passes, on a new build's repaired database
@@ -250,6 +260,10 @@ Run 19 takes release 1.2's repaired database through the ECO route by passes
 with each group's neighbours routed as ordinary nets. It was stopped after
 three passes, which routed 23 of the 384 nets without wires, and its DRC count
 is the check's markers on the 25 nets with new wires.
+Run 20 is release 1.2 built again by ``make handoff`` from a clean checkout
+of commit 44d885d, whose stages' inputs are run 18's and whose layout and
+views equal run 18's, and the whole sign-off on its build, which ended in
+SIGNOFF PASS. Its figures are sign-off's, counted as for run 10.
 Run 21 takes the repaired database of a new build of commit 44d885d through
 the ECO route by passes with the held wiring's line ends on M2 and M3 drawn
 longer in the scratch copies. It stopped at the limit of 24 passes with every
@@ -277,4 +291,5 @@ Records:
 * ``17-local-eco-route.rst``
 * ``18-release-1.2.rst``
 * ``19-eco-route-window.rst``
+* ``20-release-1.2-signoff.rst``
 * ``21-eco-route-line-ends.rst``

@@ -11,19 +11,19 @@ the intra predictor. The lane is one flat block, `bromyard_tq`, on ASAP7 at
 
 ![layout of release 1.2 (run 18), cells coloured by unit, macros named](runs/18-final.png)
 
-**Release 1.2** is built from commit 77ee739 by run 18
-(`runs/18-release-1.2.rst`): `make handoff` in a fresh clone, from the RTL to
-GDS and the views. The later commits add the built views, the records and
-documents, the RVT cell models of the four-state simulation, the predictor
-port's lines in `make trellis-loop` and the ECO route by passes of run 19,
-which no stage of the build runs. The whole `signoff run --record` ran on run
-18's build in a clone of commit ffb3bc5, which holds those views, beside the
-project's own checks, as `make signoff` runs them. Release 1.2 is not signed off. That run ended in SIGNOFF FAIL: 29 checks
-passed, and `faults` failed because three of the project's own bad-input
-builds broke on release 1.2's netlist (escaped net names, and a chain with no
-gated flop) instead of planting their faults. Commit bce0345 mends them, and
-`signoff run --only faults` on the same build then passed 13 of 13, but the
-whole sign-off must be run again. The own checks passed.
+**Release 1.2** is built from commit 77ee739 and signed off by run 20
+(`runs/20-release-1.2-signoff.rst`): `make handoff` in a fresh clone of
+commit 44d885d, whose stages have the inputs of 77ee739, from the RTL to GDS
+and the views, and the whole `signoff run --record` on that build, which
+ended in SIGNOFF PASS (30 checks passed, none failed) with the project's own
+checks passing beside it. The layout and the views equal those of run 18
+(`runs/18-release-1.2.rst`), the first build of 77ee739, whose sign-off had
+failed only on the fault builds of the project's own checks, mended in commit
+bce0345. The later commits add records, documents, the RVT cell models of the
+four-state simulation, the predictor port's lines in `make trellis-loop`,
+`make hold-cells` and the ECO route by passes of runs 19 and 21, which no
+stage of the build runs. The figures below come from runs 18 and 20, which
+agree.
 
 Release 1.2 takes power and area out of release 1.1 with the same function,
 outline, limits and testbench. Every SRAM macro's clock and five register
@@ -57,11 +57,10 @@ failing test.
 
 ## Targets and results
 
-Figures come from run 18, the release run of release 1.2, whose whole
-sign-off run is recorded in `runs/signoff.csv`. Sign-off figures are its own,
-from its extraction, one mode and corner a session. That run failed only its
-`faults` check, on the project's own fault builds, so every figure below was
-judged by a passing check.
+Figures come from run 20, the signed-off build of release 1.2, whose whole
+sign-off run is recorded in `runs/signoff.csv` and gave the same figures as
+run 18's. Sign-off figures are its own, from its extraction, one mode and
+corner a session. Where a figure names run 18, run 20's layout is the same.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -117,7 +116,13 @@ runs the equivalence proofs of the mutants that the bench cannot catch
 sums the power of every instance of the final database by cell kind, unit and
 flavour, with each clock gate's enabled share and the hold cells by the path
 they sit on, at SS and TT on the activity file of the last whole sign-off run
-(run 18).
+(figures in run 18's record).
+
+    make hold-cells
+
+sorts the hold cells of the final database by the clock branches of the
+worst min path through each, at FF in both modes (figures in run 20's
+record).
 
     make signoff
 
@@ -137,12 +142,13 @@ Their bad-input runs are `[[fault]]` entries of the sign-off configuration,
 so every whole run repeats them. Each stage logs its time and peak memory in
 `build/logs/times.txt`. Detailed routing runs on ROUTE_THREADS threads, 12
 unless set. Its memory follows the routed design rather than the thread count.
-In release 1.2's run (run 18) the layout took 53 minutes through global
-routing on 8 threads (26 of them in timing-driven global placement), the
-detailed route 90 minutes at a 36.3 GB peak, the `eco` stage 1 h 45 min, of
-which the ECO route took 82 minutes at 36.8 GB, the power recovery 35 minutes
-and final, GDS and the views 12 minutes: 4.9 hours in all, with a 3-thread
-experiment beside the routes. The routes run under jemalloc, whose memory
+In release 1.2's signed-off run (run 20) the layout took 42 minutes through
+global routing on 8 threads (19 of them in timing-driven global placement),
+the detailed route 68 minutes at a 36.3 GB peak, the `eco` stage 78 minutes,
+of which the ECO route took 57 minutes at 36.6 GB, the power recovery 25
+minutes and final, GDS and the views 10 minutes: 3 h 43 min in all, with a
+3-thread experiment beside the routes. Run 18 took 4.9 hours for the same
+layout on a busier machine. The routes run under jemalloc, whose memory
 falls back between batches of route workers. Under glibc, release 1.1's
 routes peaked at 42.5 and 45.0 GB on a machine of 47 GB (run 16). Still,
 nothing of size may run beside a route. The ECO route works over the whole
@@ -150,8 +156,8 @@ die. It first joins the wires that the detailed route left in two collinear
 pieces over a pin of their own net, which had stopped its first attempt with
 DRT-1231 (a pin without access point) in every earlier release run (run 17),
 and it routes again with the stopping net's wires removed, up to three times,
-should that still happen. A whole `signoff run` on 12 threads took
-58 minutes in run 18, beside the own checks (40 minutes on 2 threads). Two whole
+should that still happen. A whole `signoff run` on 10 threads took
+51 minutes in run 20, beside the own checks on 2 threads. Two whole
 sign-off runs side by side exhaust the machine's memory, because each holds
 about 10 GB and its fault builds more.
 
@@ -172,10 +178,10 @@ about 10 GB and its fault builds more.
 
 - The ECO route still works over the whole die: 82 minutes for the 384 nets that the repair sessions left without wires in run 18, against release 1.2's target of the changed nets only. It no longer stops on DRT-1231, since it first joins the wires that the detailed route left cut over a pin of their own net (run 17 found the cause). Three routes of the changed nets alone missed their check: with the wiring around them held as special wiring (run 17, 90 markers on the new wires, mostly corner spacing, which the router does not check against special wiring), with their neighbourhood routed again (run 19, 23 of 384 nets in 45 minutes within an 8 GB memory group, stopped), and with the held line ends on M2 and M3 drawn longer so that the router sees the corner rule (run 21). Run 21 left 12 markers on the 415 nets routed that way, but the untouched nets freed for a marker kept freeing more, and it stopped at its 24th pass with 20 of them without wires and 65 markers on new wires, most of them where it had gone back to run 17's drawing. The item stands in `signoff/pending` under `eco_route`.
 - Sign-off's setup slack at SS is +6.6 ps, on the `axi_clk` gate's enable from the `axi_phase` input, below the flow's repair margin of 10 ps. The gate stands about 350 ps ahead of the registers on the tree, while the input's budget counts from the mean register arrival. The ECO sessions left 11 endpoints under the margin, and the power recovery swaps no cell on a path below it.
-- The functional paths carry 2,003 hold cells in run 18, against 899 in release 1.1. Which paths took them was not analysed.
+- The functional paths carry 2,003 hold cells in run 18 and run 20, against 899 in release 1.1. `make hold-cells` sorts them by clock branch (run 20): 1,468 of the 2,159 hold cells repair flop-to-flop paths between two branches (a clock gate's and another gate's or the free tree), whose capture arrives 19 to 28 ps after launch on average, 75 lie within one branch and 524 on input ports. The additional cells come from the branches of release 1.2's clock gating, which the tree builder balances only coarsely. They cost 0.20 mW at SS and 204.5 um2, and no change to the tree was tried.
 - Sign-off's `rtl` check passes on the final database, where the final stage gives back the net names that buffer removal dropped (`flow/net_names.py`). The intermediate databases keep only the generated names, and the check fails on each of them, as in runs 12 to 14.
 - The pre-route stages read the constraints before any parasitics, so their port reference registers are not sign-off's either.
-- The detailed route took 90 minutes in run 18 against 62 in run 16. Run 18 ran it under jemalloc with a 3-thread experiment beside it, so the allocator's own cost is not known.
+- The detailed route took 68 minutes in run 20 and 90 in run 18, under jemalloc with a 3-thread experiment beside it, against 62 in run 16 under glibc with nothing beside it, so the allocator's own cost is not known.
 - Synthesis varies by a few cells from run to run, so the frozen core size is kept in `flow/config.mk` (`FROZEN_CORE`).
 - In the default draw of sign-off's mutants, 2 of 30 survive in the whole design and 2 of 20 in the control logic, within the bars. A bank clock enable of the sequencer (`bank_clock_enable`) stuck at 1 only opens a macro's clock gate in more cycles, which changes power and no output. `leaf_active` in the sequencer's decision is proved equivalent only under input rules that the lane keeps (`tests/formal/README.rst`), as is `two_across` in `tq_trellis`. `countdown` counting outside FORWARD (`tq_trellis`) changes the engine's feed outputs while their valid is low, and no lane output shows it; a module-level proof finds a counterexample, and no lane-level proof was run. `consume` ignoring an empty prediction buffer (`tq_reconstruct`) differs only once a response breaks the 8-cycle bound, where the RTL sends a wrong beat in the same cycle, so no legal test can kill it. Run 18 ran the default draw only.
 - `make formal` is not part of `make signoff`. On the RTL of release 1.2 (commit 77ee739) it gave FORMAL PASS in 13 minutes (run 18): both equivalence proofs and the counterexample of the check's own fault.
