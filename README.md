@@ -102,8 +102,8 @@ power grid, placement and scan stitching, the floorplan and scan check, and
 `signoff run --early` on the placed database. CI places without timing
 (`GPL_TIMING_DRIVEN=0`), which checks the same constraints, macros, supplies
 and chains in two minutes instead of thirty. A rehearsal of `.ci/run` with an empty
-HOME in a fresh clone of commit bce0345 passed in 20 minutes on 4 threads
-beside a sign-off run: design, bench, coverage and mutants pass, and the
+HOME in a fresh clone of commit 048d577 passed in 15 minutes on 8 threads,
+with nothing else running: design, bench, coverage and mutants pass, and the
 placed netlist fills 52.92% of the frozen core.
 
     make formal
